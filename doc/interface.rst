@@ -287,8 +287,21 @@ COMMIT or RELEASE with a length of 0 or above 128      ignored, BAD_LENGTH
 RESOLVE_EN set while DRAINED is clear                  RESOLVE_EN stays clear, REFUSED
 staging access while BUSY or during the memory test    write ignored, read returns 0, REFUSED
 MBIST start unless idle, drained and every count zero  ignored, MBIST_REFUSED
+MBIST start within 16 cycles of resolve being disabled ignored, MBIST_REFUSED
 command before INIT_DONE                               ignored, REFUSED
+RESOLVE_EN set during the memory test                  RESOLVE_EN stays clear, REFUSED
+COMMAND with opcode 0 or 4 to 7                        ignored, no error
 ====================================================== =========================================
+
+A command is checked for refusal before its lengths. COMMIT with REPLACE
+checks both ARG_LENGTH and the old length, and RELEASE checks the old
+length. RESULT is written when the command ends. STATUS.INIT_DONE reads
+low for the whole memory test and the initialization after it, while the
+register port keeps serving transfers.
+
+A count that would leave its range stays at its limit for that cycle, and
+its epoch is marked bad until the next core reset or memory test. Later
+events move the count again, but a bad epoch is never taken as drained.
 
 Writing CTRL with both RESOLVE_EN and DRAINED set is accepted. DRAINED is
 set by software and cleared only by a core reset. Software sets it once

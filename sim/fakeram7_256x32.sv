@@ -1,0 +1,65 @@
+// fakeram7_256x32 simulation model
+
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter int BITS = 32;
+  parameter int WORD_DEPTH = 256;
+  parameter int ADDR_WIDTH = 8;
+
+  output logic [BITS-1:0] rd_out;
+  input  logic [ADDR_WIDTH-1:0] addr_in;
+  input  logic we_in;
+  input  logic [BITS-1:0] wd_in;
+  input  logic clk;
+  input  logic ce_in;
+
+  logic [BITS-1:0] mem [WORD_DEPTH];
+  logic stuck;
+
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0) begin
+      return 1'b0;
+    end
+    for (int index = 0; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // start unknown, and pick up the stuck-bit fault for this instance
+  initial begin
+    string fault;
+    for (int word = 0; word < WORD_DEPTH; word++) begin
+      mem[word] = 'x;
+    end
+    stuck = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      stuck = contains($sformatf("%m"), fault);
+      if (stuck) begin
+        $display("sram model: bit 0 stuck at 1 in %m");
+      end
+    end
+  end
+
+  // Writes overwrite the word, unlike the kit's model, which ORs them in.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in] | BITS'(stuck);
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
