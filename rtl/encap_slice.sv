@@ -67,6 +67,7 @@ module encap_slice
   logic test_finished;
   logic [SLICE_MACROS-1:0] bist_sel;
   logic [SLICE_MACROS-1:0] bist_ce;
+  logic logic_rst_n;
   logic bist_we;
   logic [7:0] bist_addr;
   logic bist_wbit;
@@ -77,10 +78,16 @@ module encap_slice
   // The slice takes a synchronous reset from the top, so test_mode has no load here.
   assign scan_out = '0;
 
+  // register the reset for the pipelines
+  always_ff @(posedge clk) begin
+    logic_rst_n <= rst_n;
+  end
+
   // broadcast, slots and initialization
   slice_bcast u_bcast (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(logic_rst_n),
+    .port_rst_n(rst_n),
     .bcast_valid(bcast_valid),
     .bcast_kind(bcast_kind),
     .bcast_addr(bcast_addr),
@@ -106,7 +113,7 @@ module encap_slice
   // resolve
   slice_resolve u_resolve (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(logic_rst_n),
     .req_valid(resolve_req_valid),
     .req_ready(resolve_req_ready),
     .req_id(resolve_req_id),
@@ -127,7 +134,7 @@ module encap_slice
   // fetch
   slice_fetch u_fetch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(logic_rst_n),
     .req_valid(fetch_req_valid),
     .req_ready(fetch_req_ready),
     .req_drop(fetch_req_drop),
@@ -150,7 +157,7 @@ module encap_slice
     .MACROS(SLICE_MACROS)
   ) u_mbist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(logic_rst_n),
     .start(mbist_start),
     .busy(test_busy),
     .done(test_finished),

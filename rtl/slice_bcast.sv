@@ -5,6 +5,7 @@ module slice_bcast
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
 
   input  logic bcast_valid,
   input  logic [BCAST_KIND_BITS-1:0] bcast_kind,
@@ -97,8 +98,11 @@ module slice_bcast
 
   assign test_active = mbist_run | mbist_start | mbist_busy | test_pending;
 
+  // The readies take the reset from the port, one cycle ahead of the
+  // pipelines, so they close before the pipelines reset and need no gate
+  // after the flop.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fetch_open <= 1'b0;
       resolve_open <= 1'b0;
     end else begin
@@ -107,9 +111,8 @@ module slice_bcast
     end
   end
 
-  // Gate with the reset so that no request is taken at the edge that resets the pipelines.
-  assign fetch_ready = fetch_open & rst_n;
-  assign resolve_ready = resolve_open & rst_n;
+  assign fetch_ready = fetch_open;
+  assign resolve_ready = resolve_open;
 
   // epoch
   always_ff @(posedge clk) begin

@@ -54,6 +54,8 @@ module slice_fetch
   logic select_valid;
   logic [LEN_M1_BITS-1:0] select_length;
   logic [TEMPLATE_BITS-1:0] select_template;
+  logic [BYTES-1:0] capture_keep;
+  logic [BYTES-1:0] select_keep;
   logic [TEMPLATE_BITS-1:0] byte_mask;
 
   // input register
@@ -154,17 +156,26 @@ module slice_fetch
     end
   end
 
+  // Decode the byte mask a stage ahead of its use, so that the output
+  // register sees one gate after the select register.
+  always_comb begin
+    for (int index = 0; index < BYTES; index++) begin
+      capture_keep[index] = LEN_M1_BITS'(index) <= capture_length;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       select_template <= rotated;
       select_length <= capture_length;
+      select_keep <= capture_keep;
     end
   end
 
   // zero bytes beyond the length
   always_comb begin
     for (int index = 0; index < BYTES; index++) begin
-      byte_mask[8*index +: 8] = {8{LEN_M1_BITS'(index) <= select_length}};
+      byte_mask[8*index +: 8] = {8{select_keep[index]}};
     end
   end
 

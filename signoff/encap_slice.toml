@@ -8,15 +8,15 @@ gds = "build/encap_slice/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/encap_slice_func.sdc"]
+sdc = ["constraints/encap_slice_func.sdc", "constraints/encap_slice_drive.sdc", "constraints/encap_slice_io.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/encap_slice_shift.sdc"]
+sdc = ["constraints/encap_slice_shift.sdc", "constraints/encap_slice_drive.sdc", "constraints/encap_slice_io.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/encap_slice_mbist.sdc"]
+sdc = ["constraints/encap_slice_mbist.sdc", "constraints/encap_slice_drive.sdc", "constraints/encap_slice_io.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,3 +31,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Slice budgets: the top's plus 45 ps for the top's port buffer and wire
+[[timing.port]]
+name = "resolve_enable"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "resolve_*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.378]
+
+[[timing.port]]
+name = "fetch_*"
+input_ns = [0.0, 0.378]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+input_pct = [0, 50]
+output_pct = [0, 50]

@@ -8,15 +8,15 @@ gds = "build/encap_table/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/encap_table_func.sdc"]
+sdc = ["constraints/encap_table_func.sdc", "constraints/encap_table_drive.sdc", "constraints/encap_table_io.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/encap_table_shift.sdc"]
+sdc = ["constraints/encap_table_shift.sdc", "constraints/encap_table_drive.sdc", "constraints/encap_table_io.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/encap_table_mbist.sdc"]
+sdc = ["constraints/encap_table_mbist.sdc", "constraints/encap_table_drive.sdc", "constraints/encap_table_io.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,163 @@
+# Physical flow
+
+include flow/slice.mk
+
+# kit views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_VT = LVT RVT SLVT
+KIT_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_libs = $(foreach vt,$(KIT_VT),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_LIBS_SS = $(call kit_libs,SS)
+KIT_LIBS_TT = $(call kit_libs,TT)
+KIT_LIBS_FF = $(call kit_libs,FF)
+KIT_DFF_LIB_SS = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, scan
+# flops come only from the scan stage and clock gates only from clockgate.
+KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Redo a stage when the content of its inputs or its settings changes: the
+# stamp is rewritten only when the hash list differs.
+define input_stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(1); printf 'setting %s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -exit -threads $(THREADS)
+
+# slice stage environment
+slice_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+  FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
+  FLOW_MACRO_LEFS="$(call macro_lefs,$(SLICE_MACROS))" \
+  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(SLICE_MACROS))" \
+  FLOW_DONT_USE="$(KIT_DONT_USE)" \
+  FLOW_THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  DESIGN_DIR=$(SLICE_DIR) \
+  DESIGN_TOP=$(SLICE_TOP)
+
+# 1 synthesis
+$(SLICE_DIR)/1_synth.stamp: FORCE
+	$(call input_stamp,$(SLICE_RTL) flow/synth.tcl flow/cells/clock_gate.v,$(SLICE_PERIOD_PS) $(SLICE_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
+	@echo "slice: synthesis"
+	@SYNTH_TOP=$(SLICE_TOP) SYNTH_PERIOD_PS=$(SLICE_PERIOD_PS) \
+	SYNTH_RTL="$(SLICE_RTL)" SYNTH_CELL_MAPS=flow/cells/clock_gate.v \
+	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(SLICE_MACROS))" \
+	SYNTH_DFF_LIB=$(KIT_DFF_LIB_SS) SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+	SYNTH_ICG=ICGx1_ASAP7_75t_L SYNTH_ICG_MIN_FLOPS=$(SLICE_ICG_MIN_FLOPS) \
+	SYNTH_DRIVER=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.9 \
+	SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_BUFFER="BUFx2_ASAP7_75t_L A Y" \
+	SYNTH_OUTPUT=$@.tmp SYNTH_REPORTS=$(SLICE_DIR)/reports \
+	yosys -q -c flow/synth.tcl -l $(SLICE_DIR)/logs/1_synth.log
+	@mv $@.tmp $@
+	@python3 flow/cell_count.py $@ | tee $(SLICE_DIR)/reports/1_synth_cells.txt
+
+# 2 floorplan, macros, pins and taps
+$(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	$(call input_stamp,$< flow/libs.py flow/slice_floorplan.py,$(SLICE_UTILIZATION) $(SLICE_CHANNEL_UM) $(SLICE_HALO_UM) $(SLICE_CORE_MARGIN_UM) $(SLICE_PIN_LAYER) $(SLICE_PIN_PITCH_TRACKS))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp
+	@echo "slice: floorplan"
+	@$(slice_env) SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_CHANNEL_UM=$(SLICE_CHANNEL_UM) \
+	SLICE_HALO_UM=$(SLICE_HALO_UM) SLICE_CORE_MARGIN_UM=$(SLICE_CORE_MARGIN_UM) \
+	SLICE_PIN_LAYER=$(SLICE_PIN_LAYER) SLICE_PIN_PITCH_TRACKS=$(SLICE_PIN_PITCH_TRACKS) \
+	$(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/2_floorplan.log \
+	  flow/slice_floorplan.py $(SLICE_DIR)/1_synth.v $@ $(SLICE_DIR)/reports/2_floorplan.txt
+
+# 3 power grid
+$(SLICE_DIR)/3_pdn.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call input_stamp,$< flow/libs.tcl flow/check_supply.tcl flow/slice_pdn.tcl,$(SLICE_HALO_UM))
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.stamp
+	@echo "slice: power grid"
+	@$(slice_env) SLICE_HALO_UM=$(SLICE_HALO_UM) \
+	$(OPENROAD) -log $(SLICE_DIR)/logs/3_pdn.log flow/slice_pdn.tcl
+
+# 4 scan flops and clock gate enables
+$(SLICE_DIR)/4_scan.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
+	$(call input_stamp,$< flow/libs.py flow/scan.py,)
+
+$(SLICE_DIR)/4_scan.odb: $(SLICE_DIR)/4_scan.stamp
+	@echo "slice: scan flops"
+	@$(slice_env) $(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/4_scan.log \
+	  flow/scan.py replace $(SLICE_DIR)/3_pdn.odb $@
+
+# 5 placement with chains stitched after global placement
+# The flow repairs in the mbist mode, whose paths include the functional ones.
+SLICE_SDC = $(foreach mode,func mbist shift,constraints/encap_slice_$(mode).sdc) \
+  constraints/encap_slice_drive.sdc constraints/encap_slice_io.sdc
+SLICE_FLOW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_drive.sdc constraints/encap_slice_io.sdc
+
+$(SLICE_DIR)/5_place.stamp: $(SLICE_DIR)/4_scan.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/libs.py flow/scan.py flow/slice_global_place.tcl flow/slice_place.tcl flow/report_timing.tcl,$(SLICE_PLACE_DENSITY) $(SLICE_SCAN_CHAINS) $(SLICE_SCAN_MAX_FLOPS) $(SLICE_MODES) $(SLICE_SIGNAL_MIN_LAYER) $(SLICE_MAX_LAYER))
+
+$(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/5_place.stamp
+	@echo "slice: global placement"
+	@$(slice_env) SLICE_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) \
+	  SDC_FILES="$(SLICE_FLOW_SDC)" \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/5_1_global_place.log flow/slice_global_place.tcl
+	@echo "slice: scan chains"
+	@$(slice_env) $(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/5_2_stitch.log \
+	  flow/scan.py stitch $(SLICE_DIR)/5_1_global_place.odb $(SLICE_DIR)/5_2_stitch.odb \
+	  --chains $(SLICE_SCAN_CHAINS) --max-flops $(SLICE_SCAN_MAX_FLOPS) \
+	  --order $(SLICE_DIR)/reports/scan_chains.txt
+	@echo "slice: repair and detailed placement"
+	@$(slice_env) SLICE_SIGNAL_MIN_LAYER=$(SLICE_SIGNAL_MIN_LAYER) SLICE_MAX_LAYER=$(SLICE_MAX_LAYER) \
+	  SDC_FILES="$(SLICE_FLOW_SDC)" \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/5_3_place.log flow/slice_place.tcl
+	@for mode in $(SLICE_MODES); do \
+	  $(slice_env) TIMING_DB=$@ TIMING_MODE=$$mode \
+	  SDC_FILES="constraints/encap_slice_$$mode.sdc constraints/encap_slice_drive.sdc constraints/encap_slice_io.sdc" \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/5_timing_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
+
+# 6 global route
+$(SLICE_DIR)/6_grt.stamp: $(SLICE_DIR)/5_place.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/libs.tcl flow/read_sdc.tcl flow/slice_grt.tcl flow/midline.py,$(SLICE_SIGNAL_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_LAYER_ADJUSTMENT))
+
+$(SLICE_DIR)/6_grt.odb: $(SLICE_DIR)/6_grt.stamp
+	@echo "slice: global route"
+	@$(slice_env) SLICE_SIGNAL_MIN_LAYER=$(SLICE_SIGNAL_MIN_LAYER) SLICE_MAX_LAYER=$(SLICE_MAX_LAYER) \
+	  SLICE_LAYER_ADJUSTMENT=$(SLICE_LAYER_ADJUSTMENT) \
+	  SDC_FILES="$(SLICE_FLOW_SDC)" \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/6_grt.log flow/slice_grt.tcl
+	@$(slice_env) $(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/6_midline.log \
+	  flow/midline.py $@ $(SLICE_DIR)/reports/6_midline.txt
+
+# floorplan and scan targets on the placed slice
+slice_check: $(SLICE_DIR)/5_place.odb
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	  --settings flow/slice.mk --floorplan $(SLICE_DIR)/2_floorplan.odb \
+	  --placed $< --chains $(SLICE_DIR)/reports/scan_chains.txt
+
+# layout picture of the placed slice
+slice_image: $(SLICE_DIR)/5_place.odb
+	@QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=runs/encap_slice_place.png \
+	  $(OPENROAD) flow/save_image.tcl
+
+slice_synth: $(SLICE_DIR)/1_synth.v
+slice_floorplan: $(SLICE_DIR)/2_floorplan.odb
+slice_pdn: $(SLICE_DIR)/3_pdn.odb
+slice_scan: $(SLICE_DIR)/4_scan.odb
+slice_place: $(SLICE_DIR)/5_place.odb
+slice_grt: $(SLICE_DIR)/6_grt.odb
+place: slice_place
+
+.PHONY: slice_synth slice_floorplan slice_pdn slice_scan slice_place slice_grt slice_check slice_image place FORCE
+FORCE:
+
+-include flow/flow_top.mk

@@ -1,0 +1,181 @@
+# Top flow settings and stages
+
+TOP_TOP = encap_table
+TOP_DIR = $(BUILD)/encap_table
+TOP_THREADS = 4
+
+# slice views
+# The placed slice serves until the routed one exists.
+TOP_SLICE_SOURCE ?= $(SLICE_DIR)/5_place.odb
+TOP_SLICE_CLOCKS ?= ideal
+TOP_VIEW_CORNERS = ss tt ff
+TOP_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
+SLICE_LEF = $(SLICE_DIR)/$(SLICE_TOP).lef
+slice_lib = $(SLICE_DIR)/$(SLICE_TOP)_$(1).lib
+
+# synthesis
+# Slang resolves every module under the slice before it is blackboxed, so
+# the slice sources are read too.
+TOP_RTL = rtl/encap_pkg.sv $(filter-out rtl/encap_pkg.sv rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_PERIOD_PS = 833
+TOP_MACROS = fakeram_32x46 fakeram7_256x32
+TOP_ICG_MIN_FLOPS = 4
+
+# floorplan
+TOP_WEST_UM = 5
+TOP_SOUTH_UM = 5
+TOP_CHANNEL_UM = 12
+TOP_EAST_UM = 5
+TOP_CORE_MARGIN_UM = 1.08
+TOP_ASPECT = 4
+TOP_MIN_NORTH_UM = 60
+TOP_MEMORY_CHANNEL_UM = 8
+TOP_MEMORY_GAP_UM = 4
+TOP_MEMORY_STACK_UM = 2
+TOP_MEMORY_TOP_UM = 2
+TOP_HALO_UM = 2
+TOP_TAP_DISTANCE_UM = 25
+TOP_TAP_CELL = TAPCELL_ASAP7_75t_L
+TOP_SOUTH_LAYER = M5
+TOP_WEST_LAYER = M4
+TOP_PIN_DEPTH_UM = 0.192
+TOP_WEST_SKIP_UM = 5
+TOP_SOUTH_PINS = (?:resolve|fetch)(\d)_
+TOP_CLOCK_PIN = clk
+TOP_WEST_PINS = rst_n test_mode scan_en scan_in.* scan_out.* clk_reg rst_reg_n \
+  reg_req reg_write reg_addr.* reg_wdata.* reg_ack reg_rdata.*
+
+# scan
+TOP_SCAN_DOMAINS = --domain clk:8 --domain clk_reg:9
+TOP_SCAN_MAX_FLOPS = 3000
+
+# placement
+TOP_PLACE_DENSITY = 0.60
+TOP_MODES = func mbist
+TOP_SIGNAL_MIN_LAYER = M2
+TOP_MAX_LAYER = M7
+TOP_SDC_DIR ?= constraints
+top_sdc = $(foreach part,$(1) drive io,$(TOP_SDC_DIR)/encap_table_$(part).sdc)
+
+OPENROAD_TOP = openroad -no_init -exit -threads $(TOP_THREADS)
+OPENROAD_TOP_PYTHON = openroad -python -exit -threads $(TOP_THREADS)
+
+top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
+  FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
+  FLOW_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)" \
+  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(call slice_lib,ss)" \
+  FLOW_DONT_USE="$(KIT_DONT_USE)" \
+  FLOW_THREADS=$(TOP_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  DESIGN_DIR=$(TOP_DIR) \
+  DESIGN_TOP=$(TOP_TOP) \
+  TOP_SLICE_MASTER=$(SLICE_TOP)
+
+# 0 slice views, one corner a session
+$(SLICE_DIR)/views.stamp: $(TOP_SLICE_SOURCE) FORCE
+	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS))
+
+$(SLICE_LEF): $(SLICE_DIR)/views.stamp
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  case $$corner in ss) libs="$(KIT_LIBS_SS)";; tt) libs="$(KIT_LIBS_TT)";; ff) libs="$(KIT_LIBS_FF)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_SLICE_SOURCE) VIEW_CLOCKS=$(TOP_SLICE_CLOCKS) \
+	  VIEW_LIBS="$$libs $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(TOP_VIEW_SDC)" \
+	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
+	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_TOP) -log $(SLICE_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(call slice_lib,$(corner))): $(SLICE_LEF)
+
+# 1 synthesis with the slice as a hardened block
+$(TOP_DIR)/1_synth.stamp: FORCE
+	$(call input_stamp,$(TOP_RTL) flow/synth.tcl flow/top_netlist.py flow/cells/clock_gate.v,$(TOP_PERIOD_PS) $(TOP_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
+
+# The blackbox flag goes to read_slang with the sources.
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
+	SYNTH_TOP=$(TOP_TOP) SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) \
+	SYNTH_RTL="--blackboxed-module $(SLICE_TOP) $(TOP_RTL)" SYNTH_CELL_MAPS=flow/cells/clock_gate.v \
+	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS))" \
+	SYNTH_DFF_LIB=$(KIT_DFF_LIB_SS) SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+	SYNTH_ICG=ICGx1_ASAP7_75t_L SYNTH_ICG_MIN_FLOPS=$(TOP_ICG_MIN_FLOPS) \
+	SYNTH_DRIVER=BUFx2_ASAP7_75t_L SYNTH_LOAD_FF=3.9 \
+	SYNTH_TIEHI="TIEHIx1_ASAP7_75t_L H" SYNTH_TIELO="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_BUFFER="BUFx2_ASAP7_75t_L A Y" \
+	SYNTH_OUTPUT=$@.tmp SYNTH_REPORTS=$(TOP_DIR)/reports \
+	yosys -q -c flow/synth.tcl -l $(TOP_DIR)/logs/1_synth.log
+	python3 flow/top_netlist.py $(SLICE_TOP) $@.tmp
+	mv $@.tmp $@
+	python3 flow/cell_count.py $@ | tee $(TOP_DIR)/reports/1_synth_cells.txt
+
+# 2 floorplan, slices, memories, pins and taps
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(SLICE_LEF) FORCE
+	$(call input_stamp,$(TOP_DIR)/1_synth.v $(SLICE_LEF) flow/libs.py flow/top_floorplan.py,$(TOP_WEST_UM) $(TOP_SOUTH_UM) $(TOP_CHANNEL_UM) $(TOP_EAST_UM) $(TOP_CORE_MARGIN_UM) $(TOP_ASPECT) $(TOP_MEMORY_CHANNEL_UM) $(TOP_MEMORY_GAP_UM) $(TOP_MEMORY_STACK_UM) $(TOP_MEMORY_TOP_UM) $(TOP_HALO_UM) $(TOP_SOUTH_LAYER) $(TOP_WEST_LAYER) '$(TOP_WEST_PINS)')
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	$(top_env) TOP_NETLIST=$(TOP_DIR)/1_synth.v TOP_OUT=$@ TOP_REPORT=$(TOP_DIR)/reports/2_floorplan.txt \
+	TOP_WEST_UM=$(TOP_WEST_UM) TOP_SOUTH_UM=$(TOP_SOUTH_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) \
+	TOP_EAST_UM=$(TOP_EAST_UM) TOP_CORE_MARGIN_UM=$(TOP_CORE_MARGIN_UM) TOP_ASPECT=$(TOP_ASPECT) \
+	TOP_MIN_NORTH_UM=$(TOP_MIN_NORTH_UM) TOP_TALL_MEMORY=fakeram7_256x32 TOP_SHORT_MEMORY=fakeram_32x46 \
+	TOP_MEMORY_CHANNEL_UM=$(TOP_MEMORY_CHANNEL_UM) TOP_MEMORY_GAP_UM=$(TOP_MEMORY_GAP_UM) \
+	TOP_MEMORY_STACK_UM=$(TOP_MEMORY_STACK_UM) TOP_MEMORY_TOP_UM=$(TOP_MEMORY_TOP_UM) \
+	TOP_HALO_UM=$(TOP_HALO_UM) TOP_TAP_DISTANCE_UM=$(TOP_TAP_DISTANCE_UM) TOP_TAP_CELL=$(TOP_TAP_CELL) \
+	TOP_SOUTH_LAYER=$(TOP_SOUTH_LAYER) TOP_WEST_LAYER=$(TOP_WEST_LAYER) TOP_PIN_DEPTH_UM=$(TOP_PIN_DEPTH_UM) \
+	TOP_SOUTH_PINS='$(TOP_SOUTH_PINS)' TOP_CLOCK_PIN=$(TOP_CLOCK_PIN) TOP_WEST_SKIP_UM=$(TOP_WEST_SKIP_UM) \
+	TOP_WEST_PINS='$(TOP_WEST_PINS)' \
+	$(OPENROAD_TOP_PYTHON) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.py
+
+# 3 power grid
+$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call input_stamp,$< flow/libs.tcl flow/top_common.tcl flow/top_pdn.tcl,$(TOP_HALO_UM))
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
+	$(top_env) TOP_HALO_UM=$(TOP_HALO_UM) \
+	$(OPENROAD_TOP) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl
+
+# 4 scan flops and clock gate enables
+$(TOP_DIR)/4_scan.stamp: $(TOP_DIR)/3_pdn.odb FORCE
+	$(call input_stamp,$< flow/libs.py flow/scan.py,)
+
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.stamp
+	$(top_env) $(OPENROAD_TOP_PYTHON) -log $(TOP_DIR)/logs/4_scan.log \
+	  flow/scan.py replace $(TOP_DIR)/3_pdn.odb $@
+
+# 5 placement with the top chains stitched after global placement
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
+	$(call input_stamp,$< $(sort $(foreach mode,func mbist shift,$(call top_sdc,$(mode)))) flow/libs.tcl flow/libs.py flow/read_sdc.tcl flow/scan.py flow/top_common.tcl flow/top_global_place.tcl flow/top_place.tcl,$(TOP_PLACE_DENSITY) '$(TOP_SCAN_DOMAINS)' $(TOP_SCAN_MAX_FLOPS) $(TOP_MODES) $(TOP_SIGNAL_MIN_LAYER) $(TOP_MAX_LAYER))
+
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
+	$(top_env) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	  SDC_FILES="$(call top_sdc,func)" \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_1_global_place.log flow/top_global_place.tcl
+	$(top_env) $(OPENROAD_TOP_PYTHON) -log $(TOP_DIR)/logs/5_2_stitch.log \
+	  flow/scan.py stitch $(TOP_DIR)/5_1_global_place.odb $(TOP_DIR)/5_2_stitch.odb \
+	  --chains 2 --max-flops $(TOP_SCAN_MAX_FLOPS) $(TOP_SCAN_DOMAINS) \
+	  --order $(TOP_DIR)/reports/scan_chains.txt
+	$(top_env) TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	  SDC_FILES="$(call top_sdc,func)" \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_3_place.log flow/top_place.tcl
+
+# placed timing by mode
+$(TOP_DIR)/reports/5_timing_%.txt: $(TOP_DIR)/5_place.odb flow/top_timing.tcl $(TOP_SDC_DIR)/encap_table_%.sdc
+	$(top_env) TIMING_DB=$< TIMING_MODE=$* SDC_FILES="$(call top_sdc,$*)" \
+	  TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_timing_$*.log flow/top_timing.tcl
+
+# layout picture for the run records
+# The GUI renders offscreen, since the machine has no display.
+runs/encap_table_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=0.8 \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_image.log flow/top_image.tcl
+
+slice_views: $(SLICE_LEF)
+top_synth: $(TOP_DIR)/1_synth.v
+top_floorplan: $(TOP_DIR)/2_floorplan.odb
+top_pdn: $(TOP_DIR)/3_pdn.odb
+top_scan: $(TOP_DIR)/4_scan.odb
+top_place: $(TOP_DIR)/5_place.odb $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/5_timing_$(mode).txt)
+top_image: runs/encap_table_place.png
+place: top_place
+
+.PHONY: slice_views top_synth top_floorplan top_pdn top_scan top_place top_image

@@ -1,0 +1,47 @@
+# Top repair and detailed placement
+
+source flow/libs.tcl
+source flow/read_sdc.tcl
+source flow/top_common.tcl
+read_db $::env(DESIGN_DIR)/5_2_stitch.odb
+read_constraints $::env(SDC_FILES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+estimate_parasitics -placement
+
+# Free the test inputs, so that repair buffers their trees
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Buffer the ports into the edge strips
+buffer_ports
+
+# Buffer inputs held by case analysis
+# buffer_ports skips them, and every switching port needs its own buffer.
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if { [$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL" } {
+    continue
+  }
+  set loads [$net getITerms]
+  set first [lindex $loads 0]
+  if { [llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]] } {
+    continue
+  }
+  if { [llength $loads] > 0 && [$term getName] ni {clk clk_reg} } {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name input_[$term getName]
+  }
+}
+
+# Repair slew, capacitance, fanout and setup
+repair_design
+repair_timing -setup -setup_margin 0
+
+# Legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+
+write_db $::env(DESIGN_DIR)/5_place.odb
