@@ -303,7 +303,9 @@ A count that would leave its range stays at its limit for that cycle, and
 its epoch is marked bad until the next core reset or memory test. Later
 events move the count again, but a bad epoch is never taken as drained.
 
-Writing CTRL with both RESOLVE_EN and DRAINED set is accepted. DRAINED is
+Writing CTRL with both RESOLVE_EN and DRAINED set is accepted. The enable
+reaches the slices, and STATUS.COUNTING is set, 16 cycles after DRAINED is
+set at the earliest. DRAINED is
 set by software and cleared only by a core reset. Software sets it once
 every handle issued before the reset has been fetched or discarded by the
 pipes.

@@ -181,7 +181,8 @@ Let ``c`` be the current epoch. The version manager
 - advances from ``c`` to ``c+1`` only when ``count[c+1]`` is zero, the
   epoch is not bad, and no queued run is tagged ``c+1``;
 - waits 16 cycles after it broadcasts an advance before it judges any
-  count, so that every increment sent under the old epoch has arrived;
+  count or makes the next advance, so that every increment sent under the
+  old epoch has arrived;
 - frees the queue's head, tagged ``t``, when every epoch from ``c+1`` up to
   ``t`` (counting forward) has a zero count, and frees runs in queue order.
 
@@ -193,6 +194,280 @@ frees a run as soon as its own epoch and every older one have drained. It
 does not wait for epochs newer than ``t``, so steady commits with long-lived
 packets still free old runs. A commit that needs the retire queue while it
 is full waits, with BUSY set, until the head is freed.
+
+Retire protocol models
+----------------------
+
+The epoch, in-flight count and retire queue protocol of the version manager
+decides when a run may be reused, so it is model-checked in Murphi. Two models are kept in ``model/``. ``retire_msg.m`` works at
+the level of messages and commands, and ``retire_pipe.m`` steps one slice's
+resolve and fetch pipelines and the top's counts cycle by cycle. You run them
+with ``make model``, which needs the ``rumur`` package and is not part of CI.
+Each configuration is generated with rumur, compiled with
+``cc -O2 -mcx16 -lpthread``, run on two threads with a limit of 300 seconds,
+and passes only when the checker reports no error. ``make model-bad`` runs
+broken variants of both models and passes only when each one fails with its
+expected message, so you can see that every check is able to fail.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model contains the version manager (COMMIT with and without
+REPLACE, BIND, RELEASE, epoch advance, tagged retire queue, free map), two
+slices, packets that hold a handle, the count events on their way to the top,
+the core reset, the memory test and the software writes of CTRL. A packet is
+resolved on either slice with that slice's epoch and descriptor, and is
+fetched or dropped on either slice in any order. Increments and decrements
+reach the counts after any delay, and the drain wait after an advance ends
+once both slices hold the new epoch and every increment tagged earlier has
+arrived. A fetch compares the slab contents in its slice with the template
+version that the descriptor named when the packet was resolved.
+
+The following sizes are the smallest at which two packets, two slices and
+three queued runs collide across all four epochs.
+
+================== ====== ===================================================
+item               size   reason
+================== ====== ===================================================
+runs               3      one bound run and two queued, or three queued
+packets            2      two handles in flight, enough to saturate a count
+slices             2      resolve on one slice and retire on the other
+epochs             4      as in the design, so the queue wraps
+count range        0 to 1 a second increment saturates the count
+IDs                1      the sweep repoints or clears one descriptor
+================== ====== ===================================================
+
+The model is checked in four configurations, because all features together
+run past five minutes. The base configuration has traffic, every command,
+resolve enable and disable, and saturation, and each of the others adds one
+feature. The reset configuration has two runs instead of three, which keeps it
+at 14 seconds against about 230 with three. The figures below are from two
+threads.
+
+=============== ============================================== ========== =======
+configuration   contents                                       states     seconds
+=============== ============================================== ========== =======
+``msg_base``    traffic, commands, enable and disable          2,768,490  53
+``msg_reset``   the base and one core reset, two runs          905,768    14
+``msg_mbist``   the base and memory test starts                6,214,558  121
+``msg_steady``  the base under steady traffic (below)          64,795     1
+=============== ============================================== ========== =======
+
+The following properties are checked.
+
+=================================================== =====================================
+property                                            kind
+=================================================== =====================================
+a run held by a packet resolved since the last      invariant
+reset is never in the free map
+a fetch reads the template it was resolved for      assertion at every fetch
+no count goes below zero unless it saturated        assertion at every decrement
+queued runs are tagged with consecutive epochs      invariant (order)
+that end just before the current one
+a queued run is neither free nor bound              invariant
+commands complete and the queue empties, or a       liveness (reachable from every state)
+count has saturated
+under steady traffic the queue comes back to at     liveness (reachable from every state)
+most one run
+=================================================== =====================================
+
+Under steady traffic a packet lives across two epoch advances, and software
+issues a command only while the current epoch has a packet in flight. This is
+the case in which commits come faster than packets leave. Note that the
+liveness checks find a path back to the idle state from every reachable
+state. They do not assume fairness, and a reset is never used as the way
+back.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps one slice and the top edge by edge. Resolve takes
+the epoch tag and sends its increment at edge n, the descriptor macro samples
+at n+1, data is captured at n+2 and the handle is registered at n+3. Fetch
+registers the handle at n, the banks sample at n+1, the decrement is sent at
+n+2 and the response leaves after n+4. A drop sends its decrement at n+2 and
+reads nothing. Bus commands pass four registers from the version manager.
+The slice drops the ready of the owning port while the command is in the
+third register and applies it at the edge after the fourth, so no read shares
+an edge with a write. Count events pass two registers (slice and top) before
+the count changes. The version manager issues its slab write, sweep and epoch
+advance any number of cycles apart, one a cycle at most, which contains every
+schedule that the bus limit of one write in 128 cycles allows. After an
+advance the queue head waits ``EVENT_DRAIN_CYCLES`` (16) cycles, then is freed
+when its epoch and every older one are zero. The model has two runs, two
+handles and one ID.
+
+It checks that every held run stays allocated, that every bank read finds the
+contents that its handle was resolved for, and that a resolve that read a
+descriptor since replaced carries the epoch that was left or an older one.
+It has 80,532 states and runs in about a second.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- More than one ID, so the sweep writes at most one descriptor. Several
+  descriptor writes use the same order on the bus and are not expected to
+  change the result.
+- Three runs in the reset configuration. It has two, which is enough for a
+  pre-reset handle, one commit and one queued run.
+- Allocation failure (NO_SPACE), BAD_LENGTH and refused commands, which change
+  no protocol state.
+- The register port, its clock and its reset. Software writes are single
+  atomic steps.
+- Slab data other than a version bit per run, and the 32-bit count width. The
+  count saturates at 1 instead of 2^32-1.
+- Four slices. The message model has two and the pipeline model one. The
+  pipelines of the four slices have equal depth, so a third and fourth slice
+  add no new ordering.
+- In the message model, the second slice lags the first by at most one bus
+  command, because bus commands are 128 cycles apart and the broadcast
+  registers have equal depth. The pipeline model uses one slice for the same
+  reason.
+- The memory test itself. Its start conditions and the reinitialization
+  after it are modelled, and every template reads as garbage afterwards.
+- The core reset in the pipeline model.
+
+Decisions made for the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An epoch advance also waits until the drain wait of the previous advance has
+  ended. The drain wait is 16 cycles and two advances are at least 256 cycles
+  apart, so this costs nothing, and without it the message model would have
+  to assume the timing.
+- COMMIT with REPLACE and RELEASE may name any allocated run that is not
+  queued, including one that no ID uses any more after a BIND. Software may
+  BIND an ID away from a run and release that run later.
+- A saturated count is frozen in the model. Later increments and decrements
+  of that epoch are ignored and the epoch is never idle again until a core
+  reset or the memory test. The RTL lets the count move again but keeps the
+  epoch marked bad, which has the same effect on every freeing and advance
+  decision. Its queued runs stay queued and no advance enters that epoch, so
+  commands stop. This is the intended outcome of COUNT_RANGE.
+- Software sets DRAINED only when no pre-reset handle is held by a pipe.
+  Decrements of those handles can still be on their way at that moment.
+- A decrement reaches the top after the increment of the same packet, because
+  the event pipelines have equal depth and a handle returns four cycles after
+  its resolve.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+``make model-bad`` sets one or two constants of a model and expects the
+checker to stop with the message given. Every variant fails as expected.
+
+======================== ======================================== ========================================
+variant                  change                                   failure
+======================== ======================================== ========================================
+``bad_free_tag_only``    tag epoch alone frees the head, and a    held run is never free
+                         commit without REPLACE advances
+``bad_free_all_epochs``  every epoch but the current one must be  queue never grows under steady traffic
+                         zero, steady traffic                     (liveness)
+``bad_enable_early``     enable takes effect at once after reset  count below zero
+``bad_mbist_early``      start ignores increments on their way    count below zero, or a fetch reads
+                                                                  another template
+``bad_saturate``         a saturated count keeps counting         held run is never free
+``bad_pipe_short_drain`` ``EVENT_DRAIN_CYCLES`` of 2              held run is never free
+``bad_pipe_epoch_first`` epoch command ahead of the sweep         old descriptor carries the old epoch
+======================== ======================================== ========================================
+
+Findings
+~~~~~~~~
+
+Each finding below has a bench test. The sequences are given at the top-level
+ports.
+
+**Decrement of a pre-reset handle counted after the enable.** After a core
+reset, a pre-reset handle is dropped, software sets DRAINED and RESOLVE_EN,
+and the drop's decrement reaches the top after COUNTING is set. The decrement
+takes a count below zero, which sets COUNT_RANGE and loses one packet from the
+count of an epoch that later traffic uses. The fix is that the top sets
+COUNTING, and raises the resolve enable of the slices, only once
+``EVENT_DRAIN_CYCLES`` have passed since DRAINED was set. Bench sequence:
+
+#. After INIT_DONE, write CTRL with RESOLVE_EN and DRAINED set.
+#. Resolve an unbound ID on ``resolve0`` and keep the handle (a miss in
+   epoch 0). COUNT0 reads 1.
+#. Assert ``rst_n`` alone for 4 cycles with the handle held, then wait for
+   INIT_DONE.
+#. Drop the handle on ``fetch2`` at edge d.
+#. Write CTRL with RESOLVE_EN and DRAINED set so that ``reg_ack`` rises at
+   offsets from 0 to 20 ``clk`` cycles after d, one offset a run.
+#. Expect ERROR.COUNT_RANGE clear and COUNT0 to COUNT3 at zero, then resolve
+   and drop one handle and expect COUNT0 back at zero.
+
+**Memory test started with an increment on its way.** A resolve is accepted
+just before the enable is cleared, and the memory test start is evaluated
+before its increment reaches the counts. Every count reads zero, so the test
+starts. The handle then either fetches the pattern left by the test, or its
+events arrive after the reinitialization and take a count below zero once
+COUNTING is set again. The fix is that a start is refused until
+``EVENT_DRAIN_CYCLES`` have passed since RESOLVE_ACTIVE fell. Bench sequence:
+
+#. After INIT_DONE, write CTRL with RESOLVE_EN and DRAINED set, and request
+   an unbound ID on ``resolve1`` every cycle.
+#. Write CTRL with DRAINED only, and then MBIST_CTRL.START at once. Keep the
+   last handle that ``resolve1`` returns.
+#. Expect ERROR.MBIST_REFUSED set and STATUS.MBIST_RUNNING clear.
+#. Drop every handle, write MBIST_CTRL.START again, and expect the test to run
+   and pass.
+
+**Old free rule starves under steady traffic.** With the rule that frees the
+head only when every epoch other than the current one is zero, steady traffic
+keeps the epoch just left busy, so no run is ever freed and the queue grows
+until the free map is empty. The rule that needs only the tag epoch and older
+ones to be zero frees a run once the packets of its epoch have left. The
+model checks this in the steady configuration and fails with the old rule.
+Bench sequence:
+
+#. COMMIT a 128-byte template without REPLACE and BIND ID 5 to its base.
+#. Repeat 300 times: resolve ID 5 on ``resolve0`` and keep the handle, COMMIT
+   a new 128-byte template with REPLACE of the base that ID 5 uses, and then
+   fetch on ``fetch3`` the handle kept two commits earlier and check it
+   against the template it was resolved for.
+#. Expect no NO_SPACE. The free map holds 256 runs of 8 slabs, so the old
+   rule would run out before the 257th commit.
+
+**Tag-only rule with advances that queue nothing.** If a commit that replaces
+nothing advanced the epoch, and the head were freed when its tag epoch alone
+is zero, a packet of an older epoch could still hold the freed run. This is
+the first finding of the design review, and the model finds it again in that
+variant. Because every advance now queues exactly one run and runs are freed
+in order, the tag-only rule would also be safe in this design, since the
+entries of the older epochs are ahead of it in the queue. The RTL keeps the
+rule with the older epochs, so that a later change to the advance cannot bring
+the fault back. Bench sequence, which is also the run of the design review
+finding:
+
+#. COMMIT template A without REPLACE and BIND ID 5 to its base.
+#. Resolve ID 5 on ``resolve0`` and keep the handle.
+#. COMMIT template B without REPLACE, then RELEASE the base of A.
+#. COMMIT three more templates without REPLACE and one with REPLACE of B,
+   keeping the handle throughout.
+#. Fetch the handle on ``fetch1`` and expect template A. No COMMIT may return
+   the base of A while the handle is held.
+
+**Saturated count that is taken as idle.** If a saturated count kept
+taking decrements and were judged by its value alone, it would reach zero
+while packets of its epoch are still in flight, and their run would be freed.
+The epoch must stay bad and never be reported idle. The unit test of the
+count logic at a reduced width covers it.
+
+**Drain wait and bus order.** In the pipeline model the queue head is freed
+too early when ``EVENT_DRAIN_CYCLES`` is 2 or less. A resolve accepted in the
+cycle after the advance still reads the old descriptor, and its increment
+reaches the count two cycles after the head was freed. The check holds from
+3 cycles on, so the value of 16 leaves 13 cycles of margin for the bus and
+event registers. Note that this margin holds for four bus registers and two
+event registers. If the RTL adds registers on either path, the model must be
+run again with its depths. When the epoch command goes on the bus ahead of the
+sweep's descriptor write, a resolve can take the new epoch and read the old
+descriptor, and the model fails. The sweep must stay ahead of the advance.
+
+The model also shows where the plan is stricter than it needs to be. Taking
+the epoch tag at any resolve stage up to the output register, or sending the
+decrement when a fetch is accepted, passes at these depths, because the port
+whose memory is written stalls for the write cycle. The plan's choices are
+kept, and they give margin if the bus timing changes.
 
 Initialization
 --------------
@@ -207,7 +482,10 @@ equal depth as a synchronous reset. After it is released:
 3. INIT_DONE is set once both have finished, within 300 cycles.
 
 Resolve stays disabled until software sets RESOLVE_EN, which is refused
-until software has set DRAINED. Fetch and drop are served meanwhile and
+until software has set DRAINED. The enable reaches the slices, and
+counting starts, 16 cycles after DRAINED is set at the earliest, because
+the decrement of the last handle dropped before DRAINED may still be on its
+way to the counts. Fetch and drop are served meanwhile and
 not counted. Slab banks are not cleared, so a handle issued before the
 reset still reads the template it was issued for, as long as no COMMIT
 overwrites its run. COMMIT and RELEASE are refused until DRAINED is set
@@ -255,8 +533,8 @@ reinitialization that follows about 300 more, within the requirement of
 edges after it issues a read, against all ones or all zeros, and keeps one
 sticky fail bit a macro.
 
-The test starts only when resolve is disabled, every count is zero and no
-epoch is bad, DRAINED is set, INIT_DONE is set and no command runs.
+The test starts only when resolve has been disabled for 16 cycles, every
+count is zero and no epoch is bad, DRAINED is set, INIT_DONE is set and no command runs.
 Otherwise it is refused with ERROR.MBIST_REFUSED. The pipes' ready
 outputs are low for the whole run. Afterwards everything that a core reset
 initializes is initialized again, except DRAINED, and resolve stays

@@ -432,7 +432,7 @@ module encap_table (
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .clear        (retire_clear),
-    .resolve_en   (resolve_en),
+    .resolve_en   (resolve_enable),
     .inc_valid    (inc_valid),
     .inc_epoch    (inc_epoch),
     .dec_valid    (dec_valid),

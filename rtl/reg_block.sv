@@ -103,6 +103,8 @@ module reg_block (
   logic        command_bad_length;
   logic        enable_refused;
   logic        drained_next;
+  logic [4:0]  drained_age;
+  logic        drained_settled;
   logic        refused;
   logic        bad_length;
   logic [4:0]  error;
@@ -167,12 +169,25 @@ module reg_block (
     end
   end
 
+  // Hold the enable for EVENT_DRAIN_CYCLES after DRAINED is set. The last
+  // drop of a handle from before the reset may still be on its way to the
+  // counts, and counting starts with the first enable.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_age <= '0;
+    end else if (drained && drained_age != 5'(encap_pkg::EVENT_DRAIN_CYCLES)) begin
+      drained_age <= drained_age + 5'd1;
+    end
+  end
+
+  assign drained_settled = drained_age == 5'(encap_pkg::EVENT_DRAIN_CYCLES);
+
   // register the resolve enable for the slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolve_enable <= 1'b0;
     end else begin
-      resolve_enable <= resolve_en && !mbist_running;
+      resolve_enable <= resolve_en && drained_settled && !mbist_running;
     end
   end
 
