@@ -12,8 +12,44 @@ THREADS ?= 4
 -include flow/flow.mk
 
 help:
-	@echo "make test      lock, design and bench checks at both levels, unit tests"
+	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"
 	@echo "make model     protocol model checks (outside CI)"
 	@echo "make place     both levels through placement"
 	@echo "make signoff   every level to GDS and the sign-off command"
 .PHONY: help
+
+# CI: function checks at both levels, the unit test, the slice flow through
+# placement with its floorplan check, and the early sign-off of both levels
+SIGNOFF_OUT = $(BUILD)/signoff
+
+test:
+	@echo "test: function checks of the top"
+	signoff run signoff/encap_table.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_function
+	@echo "test: function checks of the slice"
+	signoff run signoff/encap_slice.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function
+	@echo "test: count saturation unit test"
+	$(MAKE) --no-print-directory unit
+	@echo "test: slice through placement"
+	$(MAKE) --no-print-directory slice_place slice_check THREADS=$(THREADS)
+	@echo "test: the floorplan check fails on a bad chain file"
+	$(MAKE) --no-print-directory slice_check_fails
+	@echo "test: early sign-off of the slice"
+	signoff run signoff/encap_slice.toml --early $(BUILD)/encap_slice/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_early
+	@echo "test: early sign-off of the top"
+	$(MAKE) --no-print-directory top_synth THREADS=$(THREADS)
+	signoff run signoff/encap_table.toml --early $(BUILD)/encap_table/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_early
+
+# Feed the floorplan check a chain file whose first two flops are swapped,
+# and pass only when it fails.
+slice_check_fails: $(BUILD)/encap_slice/5_place.odb
+	@mkdir -p $(BUILD)/check_fails
+	python3 scripts/swap_chain.py $(BUILD)/encap_slice/reports/scan_chains.txt $(BUILD)/check_fails/scan_chains.txt
+	@if openroad -python -exit scripts/check_floorplan.py --settings flow/slice.mk \
+	    --floorplan $(BUILD)/encap_slice/2_floorplan.odb --placed $< \
+	    --chains $(BUILD)/check_fails/scan_chains.txt > $(BUILD)/check_fails/check.log 2>&1; then \
+	  echo "slice_check_fails: the check passed a bad chain file"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/check_fails/check.log; echo "slice_check_fails: failed as expected"; \
+	fi
+
+.PHONY: test slice_check_fails

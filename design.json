@@ -53,6 +53,8 @@
     "top": "encap_tb",
     "files": [
       "model/encap_model.sv",
+      "tb/encap_pins.sv",
+      "tb/encap_bench.sv",
       "tb/encap_tb.sv"
     ],
     "inc": [],
@@ -62,6 +64,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_slice2.g_bank[5].u_sram.u_ram +fault_macro=25",
+      "+test=mbist_fault +sram_fault=u_ram +fault_mask=ffffffffffff",
       "+test=r1_epochs",
       "+test=r2_r3",
       "+test=r5_reset",

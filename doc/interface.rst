@@ -272,7 +272,7 @@ An epoch advance waits until the next epoch has a zero count and no queued
 run is tagged with it. A queued run is tagged with the epoch that was left,
 and is returned to the free map once that epoch and every older one have a
 zero count, in queue order, after the count events of the last advance have
-arrived. A run is therefore never freed while a packet that can hold it is
+arrived. This happens within 256 cycles of the last count reaching zero. A run is therefore never freed while a packet that can hold it is
 in flight, and steady commits still free old runs.
 
 Refusals and errors
@@ -288,14 +288,16 @@ RESOLVE_EN set while DRAINED is clear                  RESOLVE_EN stays clear, R
 staging access while BUSY or during the memory test    write ignored, read returns 0, REFUSED
 MBIST start unless idle, drained and every count zero  ignored, MBIST_REFUSED
 MBIST start within 16 cycles of resolve being disabled ignored, MBIST_REFUSED
-command before INIT_DONE                               ignored, REFUSED
 RESOLVE_EN set during the memory test                  RESOLVE_EN stays clear, REFUSED
 COMMAND with opcode 0 or 4 to 7                        ignored, no error
 ====================================================== =========================================
 
-A command is checked for refusal before its lengths. COMMIT with REPLACE
+A transfer before INIT_DONE is not refused but answered as the core reset
+section says, so it sets no error bit. A command is checked for refusal
+before its lengths. COMMIT with REPLACE
 checks both ARG_LENGTH and the old length, and RELEASE checks the old
-length. RESULT is written when the command ends. STATUS.INIT_DONE reads
+length. RESULT is written when the command ends. After NO_SPACE, RESULT.valid is
+clear and the base field keeps its old value. STATUS.INIT_DONE reads
 low for the whole memory test and the initialization after it, while the
 register port keeps serving transfers.
 
@@ -341,7 +343,8 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` clears the whole ``clk`` domain. All four pipes stop accepting
-requests at once and drop their responses in flight. After ``rst_n`` is
+requests at once, within 3 cycles of the assertion, and drop their
+responses in flight. After ``rst_n`` is
 released, each slice clears its descriptors and the top clears the master
 copy, marks every slab free, empties the retire queue and sets every count
 and the epoch to zero. This takes at most 300 cycles, after which INIT_DONE

@@ -26,6 +26,15 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The slice is tested where it stands, so the top's macros need models too.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

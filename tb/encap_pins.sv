@@ -1,0 +1,47 @@
+// Testbench pins
+
+interface encap_pins;
+
+  import encap_pkg::*;
+
+  logic clk;
+  logic clk_reg;
+  logic rst_n;
+  logic rst_reg_n;
+
+  // pipe ports
+  logic resolve_req_valid [SLICES];
+  logic resolve_req_ready [SLICES];
+  logic [ID_BITS-1:0] resolve_req_id [SLICES];
+  logic resolve_rsp_valid [SLICES];
+  logic resolve_rsp_hit [SLICES];
+  logic [HANDLE_BITS-1:0] resolve_rsp_handle [SLICES];
+  logic fetch_req_valid [SLICES];
+  logic fetch_req_ready [SLICES];
+  logic fetch_req_drop [SLICES];
+  logic [HANDLE_BITS-1:0] fetch_req_handle [SLICES];
+  logic fetch_rsp_valid [SLICES];
+  logic [LEN_BITS-1:0] fetch_rsp_length [SLICES];
+  logic [TEMPLATE_BITS-1:0] fetch_rsp_template [SLICES];
+
+  // register port
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // acknowledge watch
+  int ack_rises;
+  bit ack_watch;
+  int stray_acks;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (ack_watch && !reg_req) begin
+      stray_acks++;
+    end
+  end
+
+endinterface
