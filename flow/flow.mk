@@ -138,6 +138,81 @@ $(SLICE_DIR)/6_grt.odb: $(SLICE_DIR)/6_grt.stamp
 	@$(slice_env) $(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/6_midline.log \
 	  flow/midline.py $@ $(SLICE_DIR)/reports/6_midline.txt
 
+# back-end stage environment, both corners loaded
+KIT_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+slice_back_env = $(slice_env) \
+  FLOW_LIBS_FAST="$(KIT_LIBS_FF) $(call macro_libs,$(SLICE_MACROS))" \
+  SDC_FILES="$(SLICE_FLOW_SDC)" \
+  SLICE_MIN_LAYER=$(SLICE_MIN_LAYER) SLICE_SIGNAL_MIN_LAYER=$(SLICE_SIGNAL_MIN_LAYER) \
+  SLICE_CLOCK_MIN_LAYER=$(SLICE_CLOCK_MIN_LAYER) SLICE_MAX_LAYER=$(SLICE_MAX_LAYER) \
+  SLICE_SETUP_MARGIN_PS=$(SLICE_SETUP_MARGIN_PS) SLICE_HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS)
+
+# 7 clock tree, SRAM clocks on the register tree, repair at both corners
+# The trial global route must pass first, though the tree starts from the
+# placed database.
+$(SLICE_DIR)/7_cts.stamp: $(SLICE_DIR)/5_place.odb $(SLICE_DIR)/6_grt.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/slice_cts.tcl,'$(SLICE_CTS_BUFFERS)' $(SLICE_CTS_ROOT_BUFFER) '$(SLICE_CTS_ARGS)' $(SLICE_CLOCK_MIN_LAYER) $(SLICE_SRAM_EARLY_MIN_PS) $(SLICE_SRAM_EARLY_MAX_PS) $(SLICE_SRAM_TRIES) $(SLICE_SRAM_CLOCK_BUFFER) $(SLICE_SETUP_MARGIN_PS) $(SLICE_HOLD_MARGIN_PS))
+
+$(SLICE_DIR)/7_cts.odb: $(SLICE_DIR)/7_cts.stamp
+	@echo "slice: clock tree and repair"
+	@$(slice_back_env) SLICE_CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" SLICE_CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
+	  SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_SRAM_EARLY_MIN_PS=$(SLICE_SRAM_EARLY_MIN_PS) SLICE_SRAM_EARLY_MAX_PS=$(SLICE_SRAM_EARLY_MAX_PS) SLICE_SRAM_TRIES=$(SLICE_SRAM_TRIES) \
+	  SLICE_SRAM_CLOCK_BUFFER=$(SLICE_SRAM_CLOCK_BUFFER) \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/7_cts.log flow/slice_cts.tcl
+
+# 8 global route, repair, detailed route
+$(SLICE_DIR)/8_route.stamp: $(SLICE_DIR)/7_cts.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_route.tcl,$(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SETUP_GATE_PS) $(SLICE_ROUTE_HOLD_GATE_PS) $(SLICE_DROUTE_END_ITER))
+
+$(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/8_route.stamp
+	@echo "slice: routing"
+	@$(slice_back_env) SLICE_LAYER_ADJUSTMENT=$(SLICE_LAYER_ADJUSTMENT) \
+	  SLICE_ROUTE_SETUP_GATE_PS=$(SLICE_ROUTE_SETUP_GATE_PS) SLICE_ROUTE_HOLD_GATE_PS=$(SLICE_ROUTE_HOLD_GATE_PS) \
+	  SLICE_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_route.log flow/slice_route.tcl
+
+# 9 fill, final database, netlist and parasitics
+$(SLICE_DIR)/9_final.stamp: $(SLICE_DIR)/$(SLICE_FINAL_SOURCE) FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/slice_final.tcl,'$(SLICE_FILL_CELLS)')
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/9_final.stamp
+	@echo "slice: fill and final database"
+	@$(slice_back_env) FINAL_SOURCE=$(SLICE_FINAL_SOURCE) SLICE_FILL_CELLS="$(SLICE_FILL_CELLS)" \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/9_final.log flow/slice_final.tcl
+
+# GDS from the final DEF and the kit's cell layouts
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/slice_gds.py
+	@echo "slice: GDS"
+	@GDS_TOP=$(SLICE_TOP) GDS_DEF=$(SLICE_DIR)/6_final.def GDS_OUT=$@.tmp \
+	  GDS_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))" \
+	  GDS_CELLS="$(KIT_CELL_GDS)" GDS_ALLOW_EMPTY='fakeram.*' \
+	  klayout -zz -r flow/slice_gds.py > $(SLICE_DIR)/logs/9_gds.log 2>&1 || { tail $(SLICE_DIR)/logs/9_gds.log; exit 1; }
+	@grep '^gds:' $(SLICE_DIR)/logs/9_gds.log | grep -v merged
+	@mv $@.tmp $@
+
+# 10 abstract and timing views for the top, one corner a session
+SLICE_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
+slice_view_libs = $(KIT_LIBS_$(1)) $(call macro_libs,$(SLICE_MACROS))
+$(SLICE_DIR)/views_final.stamp: $(SLICE_DIR)/6_final.odb FORCE
+	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl,)
+
+$(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
+	@for view in slow:SS:1 typical:TT:0 fast:FF:0; do \
+	  IFS=: read corner kit lef <<< "$$view"; \
+	  echo "slice: $$corner view"; \
+	  case $$kit in SS) libs="$(call slice_view_libs,SS)";; TT) libs="$(call slice_view_libs,TT)";; FF) libs="$(call slice_view_libs,FF)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_DIR)/6_final.odb VIEW_CLOCKS=propagated \
+	  VIEW_LIBS="$$libs" VIEW_SDC="$(SLICE_VIEW_SDC)" VIEW_LEF=$$lef \
+	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/10_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# layout picture of the routed slice
+slice_route_image: $(SLICE_DIR)/6_final.odb
+	@QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=runs/encap_slice_route.png \
+	  $(OPENROAD) flow/save_image.tcl
+
 # floorplan and scan targets on the placed slice
 slice_check: $(SLICE_DIR)/5_place.odb
 	@$(OPENROAD_PYTHON) scripts/check_floorplan.py \
@@ -155,9 +230,15 @@ slice_pdn: $(SLICE_DIR)/3_pdn.odb
 slice_scan: $(SLICE_DIR)/4_scan.odb
 slice_place: $(SLICE_DIR)/5_place.odb
 slice_grt: $(SLICE_DIR)/6_grt.odb
+slice_cts: $(SLICE_DIR)/7_cts.odb
+slice_route: $(SLICE_DIR)/8_route.odb
+slice_final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
+slice_gds: $(SLICE_DIR)/6_final.gds
+slice_handoff: $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 place: slice_place
 
 .PHONY: slice_synth slice_floorplan slice_pdn slice_scan slice_place slice_grt slice_check slice_image place FORCE
+.PHONY: slice_cts slice_route slice_final slice_gds slice_handoff slice_route_image
 FORCE:
 
 -include flow/flow_top.mk

@@ -1,6 +1,6 @@
 # Top flow settings and stages
 
-TOP_TOP = encap_table
+TOP_DESIGN = encap_table
 TOP_DIR = $(BUILD)/encap_table
 TOP_THREADS = 4
 
@@ -60,15 +60,17 @@ top_sdc = $(foreach part,$(1) drive io,$(TOP_SDC_DIR)/encap_table_$(part).sdc)
 OPENROAD_TOP = openroad -no_init -exit -threads $(TOP_THREADS)
 OPENROAD_TOP_PYTHON = openroad -python -exit -threads $(TOP_THREADS)
 
+# The top constraints derate the slice memories by name, so their views are
+# loaded beside the top's own.
 top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
   FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
   FLOW_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)" \
-  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS)) $(call slice_lib,ss)" \
+  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(call slice_lib,ss)" \
   FLOW_DONT_USE="$(KIT_DONT_USE)" \
   FLOW_THREADS=$(TOP_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   DESIGN_DIR=$(TOP_DIR) \
-  DESIGN_TOP=$(TOP_TOP) \
+  DESIGN_TOP=$(TOP_DESIGN) \
   TOP_SLICE_MASTER=$(SLICE_TOP)
 
 # 0 slice views, one corner a session
@@ -93,7 +95,7 @@ $(TOP_DIR)/1_synth.stamp: FORCE
 
 # The blackbox flag goes to read_slang with the sources.
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
-	SYNTH_TOP=$(TOP_TOP) SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) \
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) \
 	SYNTH_RTL="--blackboxed-module $(SLICE_TOP) $(TOP_RTL)" SYNTH_CELL_MAPS=flow/cells/clock_gate.v \
 	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS))" \
 	SYNTH_DFF_LIB=$(KIT_DFF_LIB_SS) SYNTH_DONT_USE="$(KIT_DONT_USE)" \
@@ -166,7 +168,7 @@ $(TOP_DIR)/reports/5_timing_%.txt: $(TOP_DIR)/5_place.odb flow/top_timing.tcl $(
 # layout picture for the run records
 # The GUI renders offscreen, since the machine has no display.
 runs/encap_table_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=0.8 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=0.6 \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_image.log flow/top_image.tcl
 
 slice_views: $(SLICE_LEF)

@@ -52,16 +52,33 @@ def domains(block):
     return found
 
 
+def drivers_through_repeaters(net, depth=0):
+    """Registers or cells that drive a net, looking through buffers and inverters."""
+    found = []
+    if net is None or depth > 4:
+        return found
+    for driver in net.getITerms():
+        if not driver.isOutputSignal():
+            continue
+        inst = driver.getInst()
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        master = inst.getMaster().getName()
+        if len(inputs) == 1 and re.match(r"(BUF|INV|HB)", master):
+            found.extend(drivers_through_repeaters(inputs[0].getNet(), depth + 1))
+        else:
+            found.append(inst.getName())
+    return found
+
+
 def first_stages(block, domain_of):
-    """Registers whose D comes straight from a register of another clock."""
+    """Registers whose D comes from a register of another clock, through repeaters at most."""
     names = set()
     for inst in block.getInsts():
         data = iterm(inst, "D")
         if data is None or data.getNet() is None or inst.getName() not in domain_of:
             continue
-        for driver in data.getNet().getITerms():
-            other = driver.getInst().getName()
-            if driver.isOutputSignal() and other in domain_of and domain_of[other] != domain_of[inst.getName()]:
+        for other in drivers_through_repeaters(data.getNet()):
+            if other in domain_of and domain_of[other] != domain_of[inst.getName()]:
                 names.add(inst.getName())
     return names
 

@@ -8,11 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
-# Free the test inputs
-# Repair skips nets held by case analysis, so the scan enable and test mode
-# trees would stay unbuffered. The timing reports keep the mode's holds.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # Drop the synthesis buffers, so that repair sizes the trees to the placement.
 remove_buffers
 

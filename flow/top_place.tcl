@@ -10,14 +10,16 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 estimate_parasitics -placement
 
-# Free the test inputs, so that repair buffers their trees
+# Free the test inputs
+# Repair skips nets held by case analysis, so the scan enable and test mode
+# trees would stay unbuffered. The holds return before setup repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Buffer the ports into the edge strips
 buffer_ports
 
-# Buffer inputs held by case analysis
-# buffer_ports skips them, and every switching port needs its own buffer.
+# Buffer any input that buffer_ports skipped
+# Every switching port needs its own buffer at the edge.
 foreach term [[ord::get_db_block] getBTerms] {
   set net [$term getNet]
   if { [$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL" } {
@@ -33,8 +35,12 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Repair slew, capacitance, fanout and setup
+# Repair slew, capacitance and fanout
 repair_design
+
+# Repair setup in the mode
+read_constraints $::env(SDC_FILES)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
 # Legalize and check

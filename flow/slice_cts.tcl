@@ -1,0 +1,298 @@
+# Slice clock tree
+
+source flow/slice_libs.tcl
+source flow/read_sdc.tcl
+source flow/check_supply.tcl
+source flow/slice_clock.tcl
+read_db $::env(DESIGN_DIR)/5_place.odb
+read_constraints $::env(SDC_FILES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 and M6 at 12 to 19, so the clock gets M5's values.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SLICE_SIGNAL_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+  -clock $::env(SLICE_CLOCK_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
+
+# Take the SRAM clock pins off the tree. The tree builder would give the
+# macros a tree of their own, balanced against nothing.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# build the register tree
+clock_tree_synthesis -buf_list $::env(SLICE_CTS_BUFFERS) -root_buf $::env(SLICE_CTS_ROOT_BUFFER) \
+  -sink_clustering_enable {*}$::env(SLICE_CTS_ARGS) -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion "cts: tree"
+
+# Tree nets that carry the ungated clock, with their drivers
+proc ungated_tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next ne "NULL"} {
+        lappend found [list $next $output]
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+# Give each SRAM a clock buffer of its own, placed beside the tree buffer
+# that feeds it. The SRAM pin loads 25 fF and may lie 90 um away, which
+# would slow the registers behind any tree net that carried it.
+set master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
+set index 0
+set buffers {}
+foreach sram $srams {
+  set inst [lindex $sram 0]
+  set pin [$inst findITerm clk]
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend buffers $buffer
+  incr index
+}
+
+# Move a buffer next to the driver of the net at its input
+proc feed {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+    }
+  }
+}
+
+# Arrivals at the ungated tree nets' drivers
+proc tree_arrivals {block} {
+  set found {}
+  foreach pair [ungated_tree_nets [$block findNet clk]] {
+    lassign $pair net output
+    if {[string match sram_clk_* [$net getName]]} {
+      continue
+    }
+    lappend found [list $net [clock_arrivals [iterm_pin $output]]]
+  }
+  return $found
+}
+
+# Mean register arrival by corner
+proc mean_arrivals {} {
+  set means {}
+  dict for {corner figures} [insertion_delay] {
+    dict set means $corner [lindex $figures 1]
+  }
+  return $means
+}
+
+# How far a clock lands outside the early window at each corner, with a
+# small pull towards its middle
+proc window_cost {early_by_corner low high} {
+  set cost 0.0
+  dict for {corner early} $early_by_corner {
+    set cost [expr {$cost + max(0.0, $low - $early, $early - $high) + 0.01 * abs($early - ($low + $high) / 2.0)}]
+  }
+  return $cost
+}
+
+# SRAM clock lead over the mean register arrival, by corner
+proc sram_early {inst means} {
+  set early {}
+  dict for {corner arrival} [clock_arrivals [iterm_pin [$inst findITerm clk]]] {
+    dict set early $corner [expr {[dict get $means $corner] - $arrival}]
+  }
+  return $early
+}
+
+# Feed each buffer from the ungated tree net that puts its SRAM in the
+# window at both corners. The macros sample early because their inputs
+# need 50 ps of hold at every corner, and the read path has room for it.
+# The few nets predicted best are each tried and measured, since the
+# buffer's delay depends on how far its input wire runs.
+set low $::env(SLICE_SRAM_EARLY_MIN_PS)
+set high $::env(SLICE_SRAM_EARLY_MAX_PS)
+set first [lindex [lindex [tree_arrivals $block] 0] 0]
+foreach buffer $buffers {
+  feed $buffer $first
+}
+foreach buffer $buffers sram $srams {
+  set inst [lindex $sram 0]
+  estimate_parasitics -placement
+  set means [mean_arrivals]
+  set candidates [tree_arrivals $block]
+  set input [[$buffer findITerm A] getNet]
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] eq $input} {
+      set driver [lindex $candidate 1]
+    }
+  }
+  set current [sram_early $inst $means]
+
+  # predict with the present buffer delay
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net arrivals
+    set predicted {}
+    dict for {corner early} $current {
+      dict set predicted $corner [expr {$early - ([dict get $arrivals $corner] - [dict get $driver $corner])}]
+    }
+    lappend ranked [list [window_cost $predicted $low $high] $net]
+  }
+
+  # try the best few
+  set best ""
+  foreach pick [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(SLICE_SRAM_TRIES) - 1}]] {
+    set net [lindex $pick 1]
+    feed $buffer $net
+    estimate_parasitics -placement
+    set early [sram_early $inst $means]
+    set cost [window_cost $early $low $high]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $early]
+    }
+  }
+  lassign $best cost net early
+  feed $buffer $net
+  set line "cts: [$inst getName] from [$net getName], early by"
+  dict for {corner time} $early {
+    append line [format " %.1f ps at %s" $time $corner]
+  }
+  puts $line
+}
+
+# measure where the SRAM clocks landed
+estimate_parasitics -placement
+proc report_srams {stage srams channel} {
+  set means {}
+  dict for {corner figures} [insertion_delay] {
+    dict set means $corner [lindex $figures 1]
+  }
+  foreach sram $srams {
+    set inst [lindex $sram 0]
+    set line "$stage: [$inst getName] clock early by"
+    dict for {corner arrival} [clock_arrivals [iterm_pin [$inst findITerm clk]]] {
+      append line [format " %.1f ps at %s" [expr {[dict get $means $corner] - $arrival}] $corner]
+    }
+    puts $channel $line
+  }
+}
+report_srams "cts: hung" $srams stdout
+
+# Read the constraints again with the tree built, so that the port delays
+# count from the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# note the instances before repair, to count the hold buffers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Repair setup and hold at both corners. The scan and test enables are held
+# by case analysis here, as in every mode that runs at core speed.
+repair_design
+repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply cts
+estimate_parasitics -placement
+
+# Count hold buffers ahead of macro inputs: new buffers found by walking
+# back from each SRAM input through new instances only.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+set on_macros {}
+foreach sram $srams {
+  foreach iterm [[lindex $sram 0] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $before [$driver getName]]} {
+        break
+      }
+      dict set on_macros [$driver getName] 1
+      set net "NULL"
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    }
+  }
+}
+
+# report
+set report [open $::env(DESIGN_DIR)/reports/7_cts.txt w]
+report_insertion "cts" $report
+report_insertion "cts"
+report_srams "cts" $srams $report
+report_srams "cts" $srams stdout
+set summary [list \
+  "setup_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]" \
+  "tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]" \
+  "hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]" \
+  "instances_added $added" \
+  "buffers_on_macro_inputs [dict size $on_macros]"]
+foreach line $summary {
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
+sta::redirect_file_begin $::env(DESIGN_DIR)/reports/7_cts_paths.txt
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+sta::redirect_file_end
+
+write_db $::env(DESIGN_DIR)/7_cts.odb
