@@ -46,7 +46,7 @@ package encap_pkg;
   localparam int EVENT_DRAIN_CYCLES = 16;
 
   // memory test
-  localparam int MBIST_PARALLEL = 4;
+  localparam int MBIST_PARALLEL = 2;
   localparam int SLICE_MACROS = 10;
   localparam int TOP_MACROS = 8;
   localparam int SLICES = 4;
