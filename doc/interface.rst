@@ -377,5 +377,5 @@ start until the test and the following initialization end. Each macro's
 fail bit is sticky until the next start, and PASS is set when DONE is set
 and no fail bit is. The test destroys every template, so software reloads
 them afterwards. Everything that a core reset initializes is initialized
-again, except DRAINED, which stays set. Resolve stays disabled until
-software sets RESOLVE_EN.
+again, except DRAINED, which stays set, and the command argument
+registers. Resolve stays disabled until software sets RESOLVE_EN.

@@ -537,8 +537,8 @@ The test starts only when resolve has been disabled for 16 cycles, every
 count is zero and no epoch is bad, DRAINED is set, INIT_DONE is set and no command runs.
 Otherwise it is refused with ERROR.MBIST_REFUSED. The pipes' ready
 outputs are low for the whole run. Afterwards everything that a core reset
-initializes is initialized again, except DRAINED, and resolve stays
-disabled until software enables it.
+initializes is initialized again, except DRAINED and the command argument
+registers, and resolve stays disabled until software enables it.
 
 Each SRAM wrapper holds the one test mux allowed on every macro input. Its
 select is the MBIST select or'ed with ``scan_en``, and its test side holds

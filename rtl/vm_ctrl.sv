@@ -324,9 +324,17 @@ module vm_ctrl (
     captured_part <= read_valid_part;
   end
 
+  // Write each word through a constant slice. Yosys turns a variable
+  // part-select into one that starts below bit 0, and Verilator reads that
+  // as if it started at bit 0.
   always_ff @(posedge clk) begin
     if (read_captured) begin
-      slab_data[32 * captured_part +: 32] <= stage_rdata;
+      case (captured_part)
+        2'd0: slab_data[31:0] <= stage_rdata;
+        2'd1: slab_data[63:32] <= stage_rdata;
+        2'd2: slab_data[95:64] <= stage_rdata;
+        default: slab_data[127:96] <= stage_rdata;
+      endcase
     end
   end
 

@@ -1794,6 +1794,21 @@ package encap_bench;
         clear_error();
       end
 
+      // first fit at an odd start in an otherwise full table
+      release_run(MAX_LENGTH, 16);
+      wait_cycles(300);
+      for (int index = 0; index < 2; index++) begin
+        int lengths [2];
+        int bases [2];
+        lengths = '{80, 48};
+        bases = '{16, 21};
+        write_args(lengths[index], 1'b0, 0, 0);
+        run_command(CMD_COMMIT, result);
+        if ((result[31] ? int'(result[10:0]) : -1) != bases[index]) begin
+          fail($sformatf("commit of %0d bytes into the run at 16 gave RESULT 0x%08h", lengths[index], result));
+        end
+      end
+
       // bound templates still fetch correctly
       id_span = 8;
       any_id_percent = 0;
