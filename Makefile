@@ -6,10 +6,14 @@ export TMPDIR := /tmp
 
 BUILD ?= build
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 help:
 	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"

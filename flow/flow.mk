@@ -49,7 +49,7 @@ slice_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
 
 # 1 synthesis
 $(SLICE_DIR)/1_synth.stamp: FORCE
-	$(call input_stamp,$(SLICE_RTL) flow/synth.tcl flow/cells/clock_gate.v,$(SLICE_PERIOD_PS) $(SLICE_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
+	$(call input_stamp,$(SLICE_RTL) flow/synth.tcl flow/cells/clock_gate.v flow/cells/test_mux.v,$(SLICE_PERIOD_PS) $(SLICE_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
 
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 	@echo "slice: synthesis"

@@ -91,7 +91,7 @@ $(foreach corner,$(TOP_VIEW_CORNERS),$(call slice_lib,$(corner))): $(SLICE_LEF)
 
 # 1 synthesis with the slice as a hardened block
 $(TOP_DIR)/1_synth.stamp: FORCE
-	$(call input_stamp,$(TOP_RTL) flow/synth.tcl flow/top_netlist.py flow/cells/clock_gate.v,$(TOP_PERIOD_PS) $(TOP_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
+	$(call input_stamp,$(TOP_RTL) flow/synth.tcl flow/top_netlist.py flow/cells/clock_gate.v flow/cells/test_mux.v,$(TOP_PERIOD_PS) $(TOP_ICG_MIN_FLOPS) $(KIT_VT) $(KIT_DONT_USE))
 
 # The blackbox flag goes to read_slang with the sources.
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp

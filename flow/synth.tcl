@@ -23,9 +23,13 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
 }
 
 # read the RTL with the clock gate wrapper mapped to a kit cell
-read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(SYNTH_RTL) {*}$::env(SYNTH_CELL_MAPS)
+read_slang -D SYNTHESIS --top $top --ignore-assertions --keep-hierarchy {*}$::env(SYNTH_RTL) {*}$::env(SYNTH_CELL_MAPS)
 setattr -unset init
 hierarchy -check -top $top
+
+# Keep the SRAM wrappers apart until the end, so that their test muxes are
+# mapped on their own and stay the only test cell on every macro input.
+setattr -mod -set keep_hierarchy 1 sram_*
 
 # generic synthesis without the adder map
 synth -top $top -flatten -noabc
@@ -40,6 +44,11 @@ clockgate -pos $::env(SYNTH_ICG) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SY
 dfflibmap -liberty $::env(SYNTH_DFF_LIB) {*}$dont_use_args
 opt
 
+# Map each test multiplexer of the SRAM wrappers to one AO22 cell, so that
+# a functional register reaches every macro input through one test cell.
+techmap -map flow/cells/test_mux.v sram_*
+opt_merge
+
 # map logic for the core clock
 setundef -zero
 set constraints [file join $reports abc.constr]
@@ -49,7 +58,9 @@ puts $handle "set_load $::env(SYNTH_LOAD_FF)"
 close $handle
 abc -D $period {*}$lib_args {*}$dont_use_args -constr $constraints
 
-# clean up and tie constants
+# flatten the wrappers after mapping, then clean up and tie constants
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(SYNTH_TIEHI) -locell {*}$::env(SYNTH_TIELO)

@@ -45,3 +45,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Budgets the specification leaves to the block: scan ports at half the
+# period, and the pipe and register ports in shift mode as in func
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "resolve*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = "fetch*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
