@@ -134,3 +134,48 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
      - A RELEASE command that invalidates the run's IDs, advances the
        epoch and queues the run without allocating.
      - run ``alloc_full``
+
+Faults found later
+------------------
+
+These were found by the protocol models, the flow and the project's own
+checks after the review, and are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - After a core reset, a handle from before the reset is dropped just
+       before software sets DRAINED and RESOLVE_EN; its decrement arrives
+       after counting starts and takes a count below zero.
+     - high
+     - The enable and counting start 16 cycles after DRAINED is set.
+     - model ``retire_msg`` (``bad_enable_early`` fails); bench run
+       ``r5_reset``
+   * - L2
+     - A resolve accepted just before resolve is disabled has its
+       increment on the way when MBIST starts with every count at zero.
+     - high
+     - A start within 16 cycles of resolve being disabled is refused.
+     - model ``retire_msg`` (``bad_mbist_early`` fails); bench run
+       ``r7_mbist``
+   * - L3
+     - The slice's readies were gated by its reset input, a port-to-port
+       path of -207 ps against the north and south budgets.
+     - medium
+     - The readies come straight from registers that take the reset one
+       cycle ahead of the pipelines.
+     - ``runs/slice_place_1.rst``
+   * - L4
+     - Flat synthesis merged the wrappers' test select into the functional
+       decode, putting two or three test gates on a macro input.
+     - medium
+     - Wrappers are kept apart until mapping and each test multiplexer is
+       one AO22 cell.
+     - ``make check_test_mux`` on the synthesized and final netlists
