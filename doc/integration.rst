@@ -68,16 +68,15 @@ takes ``SE`` from ``scan_en``. The scan flip-flop has only an inverted
 output, so each stage inverts, and a chain of ``n`` flip-flops delivers
 its input inverted when ``n`` is odd.
 
-========== ======== ===================================== ============= ==========
-chain      clock    path                                  flip-flops    pins
-========== ======== ===================================== ============= ==========
-0 to 7     clk      slice 0, 1, 2 and 3 in turn, chain    4 x 460       scan_in[c],
-                    ``c`` of each slice                                 scan_out[c]
-8          clk      top registers on the core clock       2,244         scan_in[8],
-                                                                        scan_out[8]
-9          clk_reg  register port registers              87            scan_in[9],
-                                                                        scan_out[9]
-========== ======== ===================================== ============= ==========
+=========== ======== ======================================== ============ ============
+chain       clock    path                                     flip-flops   pins
+=========== ======== ======================================== ============ ============
+0 to 7      clk      chain ``c`` of slices 0, 1, 2 and 3      4 x 460      scan_in[c]
+8           clk      top registers on the core clock          2,244        scan_in[8]
+9           clk_reg  register port registers                  87           scan_in[9]
+=========== ======== ======================================== ============ ============
+
+Chain ``c`` leaves on ``scan_out[c]``.
 
 The counts are from the placed databases of ``make place`` at this commit.
 The order of each chain is written by the scan stage to

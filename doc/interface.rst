@@ -343,7 +343,7 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` clears the whole ``clk`` domain. All four pipes stop accepting
-requests at once, within 3 cycles of the assertion, and drop their
+requests at once, within 4 cycles of the assertion, and drop their
 responses in flight. After ``rst_n`` is
 released, each slice clears its descriptors and the top clears the master
 copy, marks every slab free, empties the retire queue and sets every count
@@ -376,6 +376,10 @@ macros a controller at once. The pipes' ready outputs are low from the
 start until the test and the following initialization end. Each macro's
 fail bit is sticky until the next start, and PASS is set when DONE is set
 and no fail bit is. The test destroys every template, so software reloads
-them afterwards. Everything that a core reset initializes is initialized
+them afterwards. The top's initialization after the test starts once all
+five controllers have reported done, and a slice reports done only after
+its own descriptor clear, so the test and the initialization after it take
+at least 10 x 256 x ceil(10 / MBIST_PARALLEL) + 512 cycles from the start
+(13,312 with MBIST_PARALLEL at 2). Everything that a core reset initializes is initialized
 again, except DRAINED, which stays set, and the command argument
 registers. Resolve stays disabled until software sets RESOLVE_EN.

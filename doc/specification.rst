@@ -390,8 +390,10 @@ COUNTING, and raises the resolve enable of the slices, only once
 #. Assert ``rst_n`` alone for 4 cycles with the handle held, then wait for
    INIT_DONE.
 #. Drop the handle on ``fetch2`` at edge d.
-#. Write CTRL with RESOLVE_EN and DRAINED set so that ``reg_ack`` rises at
-   offsets from 0 to 20 ``clk`` cycles after d, one offset a run.
+#. Write CTRL with RESOLVE_EN and DRAINED set, with ``reg_req`` rising at
+   offsets from 0 to 20 ``clk`` cycles after d, one offset a pass. Software
+   sets DRAINED only after the last drop has been accepted, so the transfer
+   starts after d.
 #. Expect ERROR.COUNT_RANGE clear and COUNT0 to COUNT3 at zero, then resolve
    and drop one handle and expect COUNT0 back at zero.
 
@@ -523,18 +525,21 @@ addresses below 32.
 ================== ======== ======== =================================
 controller         macros   groups   cycles
 ================== ======== ======== =================================
-slice (x4)         10       3        7,680
-top                8        2        5,120
+slice (x4)         10       5        12,800
+top                8        4        about 8,000
 ================== ======== ======== =================================
 
-With ``MBIST_PARALLEL`` at 4 the run takes about 7,700 cycles and the
-reinitialization that follows about 300 more, within the requirement of
-40,000. Each controller compares the capture register of every macro, two
-edges after it issues a read, against all ones or all zeros, and keeps one
-sticky fail bit a macro.
+The top's initialization after the test starts once all five controllers
+have reported done, and each slice reports done after its own descriptor
+clear. With ``MBIST_PARALLEL`` at 2 a slice has 5 groups, so the test and
+the initialization take at least 5 x 2,560 + 512 = 13,312 cycles, within
+the requirement of 40,000. Each controller compares the capture register
+of every macro, two edges after it issues a read, against all ones or all
+zeros, and keeps one sticky fail bit a macro.
 
 The test starts only when resolve has been disabled for 16 cycles, every
-count is zero and no epoch is bad, DRAINED is set, INIT_DONE is set and no command runs.
+count is zero and no epoch is bad, DRAINED is set, INIT_DONE is set and no
+command runs.
 Otherwise it is refused with ERROR.MBIST_REFUSED. The pipes' ready
 outputs are low for the whole run. Afterwards everything that a core reset
 initializes is initialized again, except DRAINED and the command argument
