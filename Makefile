@@ -19,7 +19,7 @@ help:
 	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"
 	@echo "make model     protocol model checks (outside CI)"
 	@echo "make place     both levels through placement"
-	@echo "make signoff   every level to GDS and the sign-off command"
+	@echo "make signoff   every level to GDS, the sign-off command and the own checks"
 .PHONY: help
 
 # CI: function checks at both levels, the unit test, the slice flow through
@@ -57,3 +57,19 @@ slice_check_fails: $(BUILD)/encap_slice/5_place.odb
 	fi
 
 .PHONY: test slice_check_fails
+
+# Every level from a clean checkout to GDS, the sign-off command on each
+# level, then the project's own checks. Every step runs, and the target fails
+# if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice_final THREADS=$(THREADS) || status=1; \
+	signoff run signoff/encap_slice.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory top_final THREADS=$(THREADS) || status=1; \
+	signoff run signoff/encap_table.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks checks_fail THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory flat_timing flat_timing_fails THREADS=$(THREADS) || status=1; \
+	echo "signoff: finished, status $$status"; \
+	exit $$status
+
+.PHONY: signoff
