@@ -28,7 +28,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 test:
 	@echo "test: function checks of the top"
-	signoff run signoff/encap_table.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_function
+	signoff run signoff/encap_table.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_function
 	@echo "test: function checks of the slice"
 	signoff run signoff/encap_slice.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function
 	@echo "test: count saturation unit test"
