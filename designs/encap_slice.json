@@ -56,6 +56,7 @@
       "+test=r1_epochs",
       "+test=r2_r3",
       "+test=r5_reset",
+      "+test=drop_enable",
       "+test=r7_mbist",
       "+test=r11_offsets",
       "+test=reg_reset",

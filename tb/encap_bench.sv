@@ -36,9 +36,22 @@ package encap_bench;
   localparam int RESOLVE_LATENCY = 4;
   localparam int FETCH_LATENCY = 5;
   // rst_n reaches the ports through the reset synchronizer, so they may
-  // still answer for this many cycles after it asserts.
-  localparam int RESET_GRACE = 3;
+  // still accept and answer at rising edges up to this many periods after
+  // it asserts.
+  localparam int RESET_GRACE = 4;
   localparam int FETCH_REOPEN = 8;
+
+  // initialization after a core reset or the memory test
+  localparam int INIT_LIMIT = 300;
+  // Clearing the descriptor macros writes 256 rows one a cycle, so no
+  // initialization can end sooner.
+  localparam int INIT_SHORTEST = DESC_ROWS;
+
+  // March C- operations a row
+  localparam int MARCH_OPERATIONS = 10;
+
+  // unbound ID for misses
+  localparam int UNBOUND_ID = 1000;
 
   // port checking modes
   localparam int CLOSED = 0;
@@ -139,9 +152,15 @@ package encap_bench;
     int fetch_next_mode;
     longint fetch_switch;
     bit in_reset;
-    int reset_age;
+    bit reset_closed;
+    int reset_count;
+    int reset_phase_bins [8];
+    int reset_open_edges;
+    bit enable_watch;
+    int enable_edge;
     longint reset_release_cycle;
     longint first_fetch_after_reset [SLICES];
+    int fetch_accept_edge [SLICES];
     longint fetch_rise;
     int resolve_low_run [SLICES];
     int fetch_low_run [SLICES];
@@ -433,6 +452,7 @@ package encap_bench;
         window_starved[pipe]++;
       end
       if (pins.fetch_req_valid[pipe] && pins.fetch_req_ready[pipe]) begin
+        fetch_accept_edge[pipe] = pins.clk_edges + 1;
         if (first_fetch_after_reset[pipe] < 0) begin
           first_fetch_after_reset[pipe] = cycle;
         end
@@ -483,20 +503,25 @@ package encap_bench;
           end
         end
 
-        // core reset: nothing answers, and after the grace nothing is ready
+        // Judge the coming rising edge by its time after the assertion, so
+        // that the grace is the same at any phase of rst_n against clk.
         if (!pins.rst_n) begin
           if (!in_reset) begin
             in_reset = 1'b1;
-            reset_age = 0;
+            reset_closed = 1'b0;
           end
-          reset_age++;
-          if (reset_age == RESET_GRACE + 1) begin
+          if (!reset_closed && pins.last_edge_ns + period_ns - pins.reset_asserted_ns > RESET_GRACE * period_ns + 0.002) begin
+            reset_closed = 1'b1;
             set_resolve_mode(CLOSED, 0);
             set_fetch_mode(CLOSED, 0);
+            if (pins.reset_asserted_ns > 0.0) begin
+              reset_count++;
+              reset_phase_bins[int'($floor(pins.reset_phase_ns / period_ns * 8.0)) % 8]++;
+            end
           end
           for (int pipe = 0; pipe < SLICES; pipe++) begin
-            if (reset_age > RESET_GRACE && (pins.resolve_rsp_valid[pipe] || pins.fetch_rsp_valid[pipe])) begin
-              fail($sformatf("pipe %0d responded during core reset", pipe));
+            if (reset_closed && (pins.resolve_rsp_valid[pipe] || pins.fetch_rsp_valid[pipe])) begin
+              fail($sformatf("pipe %0d responded more than %0d cycles into a core reset", pipe, RESET_GRACE));
             end
             resolve_pending[pipe].delete();
             fetch_pending[pipe].delete();
@@ -531,6 +556,29 @@ package encap_bench;
         for (int pipe = 0; pipe < SLICES; pipe++) begin
           accept_resolve(pipe);
           accept_fetch(pipe);
+        end
+
+        // note the first edge with a resolve port ready, when asked
+        if (enable_watch) begin
+          for (int pipe = 0; pipe < SLICES; pipe++) begin
+            if (enable_watch && pins.resolve_req_ready[pipe]) begin
+              enable_edge = pins.clk_edges + 1;
+              enable_watch = 1'b0;
+            end
+          end
+        end
+
+        // note the latest edge into a reset at which a port was still ready
+        if (in_reset && pins.reset_asserted_ns > 0.0) begin
+          for (int pipe = 0; pipe < SLICES; pipe++) begin
+            if (pins.resolve_req_ready[pipe] || pins.fetch_req_ready[pipe]) begin
+              int edge_index;
+              edge_index = int'($ceil((pins.last_edge_ns + period_ns - pins.reset_asserted_ns) / period_ns - 0.002));
+              if (edge_index > reset_open_edges) begin
+                reset_open_edges = edge_index;
+              end
+            end
+          end
         end
       end
     endtask
@@ -569,7 +617,12 @@ package encap_bench;
       repeat (count) @(negedge pins.clk_reg);
     endtask
 
+    // cycle and clk edge at which the last request rose
+    longint request_cycle;
+    int request_edge;
+
     // Four-phase transfer, driven and sampled on the falling pins.clk_reg edge.
+    // A read carries random write data, which the port must ignore.
     task reg_transfer(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data, input bit now = 1'b0);
       int rises;
       int waited;
@@ -578,8 +631,10 @@ package encap_bench;
       end
       pins.reg_write = write;
       pins.reg_addr = address;
-      pins.reg_wdata = data;
+      pins.reg_wdata = write ? data : $urandom();
       pins.reg_req = 1'b1;
+      request_cycle = cycle;
+      request_edge = pins.clk_edges;
       rises = pins.ack_rises;
       waited = 0;
       do begin
@@ -671,6 +726,52 @@ package encap_bench;
       end while (status[bit_index] != value && cycle - start < limit);
       if (status[bit_index] != value) begin
         fail($sformatf("timed out waiting for %s, STATUS 0x%08h", name, status));
+      end
+    endtask
+
+    // Reads after a core reset: zero while the core initializes, then data.
+    // Only reads that start before the shortest possible initialization are
+    // held to zero.
+    task reads_during_init(longint released, string name);
+      bit [31:0] data;
+      bit up;
+      int reads;
+      int early_reads;
+      up = 1'b0;
+      reads = 0;
+      early_reads = 0;
+      while (!up && cycle - released < INIT_LIMIT + 200) begin
+        bit [15:0] address;
+        address = reads % 2 == 0 ? REG_VERSION : REG_STATUS;
+        read_reg(address, data);
+        reads++;
+        if (request_cycle - released < INIT_SHORTEST) begin
+          early_reads++;
+          if (data != 0) begin
+            fail($sformatf("%s: read of 0x%04h started %0d cycles after the reset gave 0x%08h, expected 0", name, address,
+                           request_cycle - released, data));
+          end
+        end else if (address == REG_VERSION && data != 0 && data != VERSION_VALUE) begin
+          fail($sformatf("%s: VERSION read 0x%08h during initialization", name, data));
+        end
+        if (address == REG_STATUS && data[ST_INIT_DONE]) begin
+          up = 1'b1;
+          // Allow for the reset synchronizer, the crossing of INIT_DONE and
+          // the read of VERSION in between.
+          if (request_cycle - released > INIT_LIMIT + 64) begin
+            fail($sformatf("%s: INIT_DONE first read %0d cycles after the reset", name, request_cycle - released));
+          end
+        end
+      end
+      if (!up) begin
+        fail($sformatf("%s: no INIT_DONE within %0d cycles", name, cycle - released));
+      end
+      if (early_reads < 2) begin
+        fail($sformatf("%s: only %0d reads checked during initialization", name, early_reads));
+      end
+      expect_reg(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, $sformatf("VERSION after INIT_DONE, %s", name));
+      if (verbose) begin
+        note($sformatf("%s: %0d reads during initialization, %0d held to zero", name, reads, early_reads));
       end
     endtask
 
@@ -773,7 +874,7 @@ package encap_bench;
     endtask
 
     task power_on();
-      bit [31:0] data;
+      longint released;
       pins.rst_n = 1'b0;
       pins.rst_reg_n = 1'b0;
       model.core_reset();
@@ -782,10 +883,9 @@ package encap_bench;
       pins.rst_reg_n = 1'b1;
       @(negedge pins.clk);
       pins.rst_n = 1'b1;
-      wait_reg_cycles(2);
+      released = cycle;
       pins.ack_watch = 1'b1;
-      wait_status(ST_INIT_DONE, 1'b1, 2000, "INIT_DONE after power-on");
-      expect_reg(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, "VERSION");
+      reads_during_init(released, "power-on");
       expect_idle_status();
       expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL");
       expect_error();
@@ -846,7 +946,10 @@ package encap_bench;
       bit [31:0] data;
       bit allowed;
       longint start;
+      longint requested;
+      longint shortest;
       realtime started;
+      realtime finished;
       allowed = model.mbist_allowed();
       if (allowed != expect_start) begin
         fail($sformatf("model says the memory test start is %0s, the test expects otherwise", allowed ? "allowed" : "refused"));
@@ -859,6 +962,7 @@ package encap_bench;
       end
       write_reg(REG_MBIST_CTRL, 32'h1);
       started = $realtime;
+      requested = request_cycle;
       if (!allowed) begin
         model.error[ERR_MBIST_REFUSED] = 1'b1;
         expect_reg(REG_STATUS, 32'h4, 32'h0, "STATUS.MBIST_RUNNING after a refused start");
@@ -878,36 +982,56 @@ package encap_bench;
         set_resolve_mode(CLOSED, 0);
         set_fetch_mode(UNTIL_RISE, 0);
       end
+      // A slice runs March C- on its groups of macros in turn and reports done
+      // only after its own descriptor clear. The top clears its master copy
+      // after every controller has reported done, so INIT_DONE, DONE and the
+      // fetch readies rise no sooner than this after the start.
+      shortest = MARCH_OPERATIONS * BANK_ROWS * ((SLICE_MACROS + MBIST_PARALLEL - 1) / MBIST_PARALLEL) + 2 * DESC_ROWS;
       start = cycle;
       while (!data[1] && cycle - start < 100_000) begin
         longint asked;
+        bit [31:0] status;
         wait_cycles(64);
         asked = cycle;
         read_reg(REG_MBIST_STATUS, data);
+        finished = $realtime;
         if (data[0] && fetch_rise >= 0 && fetch_rise < asked) begin
           fail($sformatf("fetch ready rose at cycle %0d while the memory test ran", fetch_rise));
+        end
+        if (data[1] && cycle - requested < shortest) begin
+          fail($sformatf("DONE read %0d cycles after the memory test start, at least %0d expected", cycle - requested, shortest));
+        end
+        read_reg(REG_STATUS, status);
+        if (status[ST_INIT_DONE] && cycle - requested < shortest) begin
+          fail($sformatf("INIT_DONE read %0d cycles after the memory test start, at least %0d expected", cycle - requested,
+                         shortest));
         end
       end
       if (!data[1]) begin
         fail("memory test never finished");
       end
-      mbist_cycles = longint'(($realtime - started) / period_ns);
-      note($sformatf("memory test done after %0d cycles", mbist_cycles));
 
-      // March C- makes 10 operations on each of 256 rows, one a cycle, for
-      // every group of macros, then initializes within 300 cycles. The rest
-      // of the margin covers the handshake and the polling.
+      // wait for the fetch readies if DONE was read first
       begin
-        longint groups;
-        longint shortest;
-        groups = (SLICE_MACROS + MBIST_PARALLEL - 1) / MBIST_PARALLEL;
-        if ((TOP_MACROS + MBIST_PARALLEL - 1) / MBIST_PARALLEL > groups) begin
-          groups = (TOP_MACROS + MBIST_PARALLEL - 1) / MBIST_PARALLEL;
+        longint done_cycle;
+        done_cycle = cycle;
+        while (fetch_rise < 0 && cycle - done_cycle < 64) begin
+          wait_cycles(1);
         end
-        shortest = groups * 10 * 256;
-        if (mbist_cycles < shortest || mbist_cycles > shortest + 300 + 400) begin
-          fail($sformatf("memory test took %0d cycles, expected %0d to %0d", mbist_cycles, shortest, shortest + 700));
-        end
+      end
+      if (fetch_rise < 0) begin
+        fail("no fetch port became ready after the memory test");
+      end else if (fetch_rise - requested < shortest) begin
+        fail($sformatf("fetch ready rose %0d cycles after the memory test start, at least %0d expected", fetch_rise - requested,
+                       shortest));
+      end
+      mbist_cycles = longint'((finished - started) / period_ns);
+      note($sformatf("memory test done after %0d cycles, fetch ready %0d cycles after the start, at least %0d expected",
+                     mbist_cycles, fetch_rise - requested, shortest));
+
+      // The margin covers the handshake and the polling.
+      if (mbist_cycles > shortest + INIT_LIMIT) begin
+        fail($sformatf("memory test took %0d cycles, at most %0d expected", mbist_cycles, shortest + INIT_LIMIT));
       end
       set_fetch_mode(SETTLING, 1_000_000);
       passed = data[2];
@@ -1211,6 +1335,143 @@ package encap_bench;
       checkpoint_ready();
     endtask
 
+    // A handle from before a core reset is dropped at edge d, and software
+    // then writes CTRL with DRAINED and RESOLVE_EN, reg_req rising 0 to 20
+    // clk cycles after d. The drop must never be counted.
+    localparam int DROP_OFFSETS = 21;
+    localparam realtime REG_PERIOD_NS = 4.0;
+
+    // clk edges that have risen by a given time
+    function int edges_at(realtime time_ns);
+      return int'($floor((time_ns - pins.first_edge_ns) / period_ns)) + 1;
+    endfunction
+
+    // distance from a time to the nearest clk rising edge
+    function realtime edge_distance(realtime time_ns);
+      realtime phase;
+      phase = time_ns - pins.first_edge_ns - $floor((time_ns - pins.first_edge_ns) / period_ns) * period_ns;
+      return phase < period_ns - phase ? phase : period_ns - phase;
+    endfunction
+
+    task sweep_drop_before_enable();
+      string failed;
+      int earliest_enable;
+      failed = "";
+      earliest_enable = 1_000_000;
+      traffic(1'b0);
+      delay_max = 8;
+      drop_percent = 0;
+      for (int target = 0; target < DROP_OFFSETS; target++) begin
+        int errors_before;
+        int drop_edge;
+        int offset;
+        int enable_delay;
+        realtime request_ns;
+        longint released;
+        bit [31:0] ignored;
+        packet_t packet;
+        errors_before = errors;
+
+        // a miss held in epoch 0, counted once
+        hold_misses = 1;
+        resolve_once(0, UNBOUND_ID);
+        if (held.size() != 1 || held[0].hit || held[0].handle[19:18] != 2'd0) begin
+          fail("no epoch-0 miss was held");
+          return;
+        end
+        expect_counts();
+
+        // core reset alone, with a read value left in the port
+        expect_reg(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, "VERSION before the reset");
+        assert_core_reset();
+        wait_cycles(4);
+        pins.rst_n = 1'b1;
+        released = cycle;
+        reads_during_init(released, $sformatf("reset before the drop at offset %0d", target));
+        set_resolve_mode(CLOSED, 0);
+
+        // Raise the request on a falling clk_reg edge far enough ahead for the
+        // drop, and at least 50 ps from any clk edge so that its offset is
+        // unambiguous.
+        @(negedge pins.clk_reg);
+        request_ns = $realtime + 0.005;
+        while (request_ns - $realtime < (target + 8) * period_ns || edge_distance(request_ns) < 0.05) begin
+          request_ns += REG_PERIOD_NS;
+        end
+        drop_edge = edges_at(request_ns) - target;
+
+        // drop on fetch2 at edge d, then write CTRL
+        packet = held.pop_front();
+        packet.target = 2;
+        set_resolve_mode(SETTLING, 1_000_000);
+        enable_edge = -1;
+        fork
+          begin
+            while (pins.clk_edges < drop_edge - 1) begin
+              @(posedge pins.clk);
+              #0.1;
+            end
+            packet.due = cycle + 1;
+            fetch_queue[2].push_back(packet);
+          end
+          begin
+            #(request_ns - $realtime);
+            enable_watch = 1'b1;
+            reg_transfer(1'b1, REG_CTRL, 32'h3, ignored, 1'b1);
+          end
+        join
+        offset = request_edge - fetch_accept_edge[2];
+        if (fetch_accept_edge[2] != drop_edge || offset != target) begin
+          fail($sformatf("drop taken at edge %0d with reg_req at offset %0d, planned edge %0d and offset %0d",
+                         fetch_accept_edge[2], offset, drop_edge, target));
+        end
+        void'(model.write_ctrl(32'h3));
+        set_resolve_mode(OPEN, 32);
+
+        // DRAINED is set at the edge after reg_req rose at the earliest, and
+        // the enable must wait EVENT_DRAIN_CYCLES after it.
+        wait_cycles(40);
+        enable_delay = enable_edge - request_edge;
+        if (enable_edge < 0) begin
+          fail("no resolve port became ready after the enable");
+        end else if (enable_delay < 1 + EVENT_DRAIN_CYCLES) begin
+          fail($sformatf("resolve ready rose %0d cycles after reg_req, at least %0d expected", enable_delay, 1 + EVENT_DRAIN_CYCLES));
+        end
+        if (enable_edge >= 0 && enable_delay < earliest_enable) begin
+          earliest_enable = enable_delay;
+        end
+        note($sformatf("offset %0d: drop at edge %0d, reg_req after edge %0d, resolve ready from edge %0d", offset,
+                       fetch_accept_edge[2], request_edge, enable_edge));
+        expect_error();
+        expect_counts();
+
+        // new traffic counts again
+        resolve_once(0, UNBOUND_ID);
+        drain(400);
+        expect_counts();
+        expect_error();
+
+        // Note the offset and go on from a clean ERROR, so that one run shows
+        // every offset that fails.
+        if (errors > errors_before) begin
+          failed = {failed, $sformatf(" %0d", offset)};
+          write_reg(REG_ERROR, 32'h1F);
+          model.error = '0;
+        end
+      end
+      if (failed != "") begin
+        fail($sformatf("drop before the enable went wrong with reg_req at offsets%s", failed));
+      end
+      note($sformatf("drop before the enable: offsets 0 to %0d, resolve ready %0d cycles after reg_req at the earliest",
+                     DROP_OFFSETS - 1, earliest_enable));
+    endtask
+
+    task test_drop_enable();
+      power_on();
+      set_ctrl(32'h3);
+      sweep_drop_before_enable();
+    endtask
+
     // R5: core reset alone in mid-traffic, then disable and re-enable
     bit access_done;
 
@@ -1238,6 +1499,9 @@ package encap_bench;
       while (hold_hits > 0) begin
         wait_cycles(8);
       end
+
+      // leave read data in the port across the reset
+      expect_reg(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, "VERSION before the reset");
       wait_cycles(100);
 
       // reset at a time unrelated to either clock
@@ -1265,7 +1529,7 @@ package encap_bench;
       while (!access_done) begin
         wait_cycles(1);
       end
-      wait_status(ST_INIT_DONE, 1'b1, 2000, "INIT_DONE after the core reset");
+      reads_during_init(reset_release_cycle - 1, "core reset in mid-traffic");
       expect_reg(REG_CTRL, 32'h3, 32'h0, "CTRL after an access during initialization");
       expect_error();
       expect_counts();
@@ -1467,6 +1731,35 @@ package encap_bench;
         set_ctrl(32'h2);
         drain(4000);
         wait_cycles(64);
+
+        // a start right behind the disable, with resolve1 asking every cycle
+        note("memory test started right after resolve is disabled");
+        set_ctrl(32'h3);
+        id_choices = '{UNBOUND_ID};
+        choice_percent = 100;
+        resolve_on[1] = 1'b1;
+        wait_cycles(64);
+        hold_misses = 1_000_000;
+        set_resolve_mode(SETTLING, 1_000_000);
+        void'(model.write_ctrl(32'h2));
+        write_reg(REG_CTRL, 32'h2);
+        write_reg(REG_MBIST_CTRL, 32'h1);
+        resolve_on[1] = 1'b0;
+        set_resolve_mode(CLOSED, 32);
+        model.error[ERR_MBIST_REFUSED] = 1'b1;
+        expect_reg(REG_STATUS, 32'h4, 32'h0, "STATUS.MBIST_RUNNING after a start right after the disable");
+        expect_error();
+        hold_misses = 0;
+        if (held.size() == 0) begin
+          fail("no handle was kept from the last requests");
+        end
+        note($sformatf("start refused with %0d handles kept", held.size()));
+        clear_error();
+        release_held(held.size(), -1);
+        drain(4000);
+        wait_cycles(64);
+        id_choices.delete();
+        choice_percent = 0;
       end else begin
         traffic(1'b0);
         set_ctrl(32'h2);
@@ -1568,6 +1861,7 @@ package encap_bench;
         for (int step = 0; step < clk_steps + reg_steps; step++) begin
           realtime offset;
           int base;
+          longint released;
           offset = step < clk_steps ? step * period_ns + 0.11 : (step - clk_steps) * 4.0 + 0.37;
 
           // arguments, then the command with the reset landing at the offset
@@ -1583,13 +1877,16 @@ package encap_bench;
               @(posedge pins.reg_req);
               #(offset);
               assert_core_reset();
-              wait_cycles(3);
+              // Every other pulse outlasts the ports' grace, so that their
+              // closing is checked at the many phases this sweep reaches.
+              wait_cycles(step % 2 == 0 ? 3 : 6);
               pins.rst_n = 1'b1;
+              released = cycle;
             end
           join
 
           // as after a plain reset: nothing executed, nothing repeated
-          wait_status(ST_INIT_DONE, 1'b1, 2000, "INIT_DONE after the reset");
+          reads_during_init(released, $sformatf("reset at %0.2f ns into opcode %0d", offset, opcode));
           wait_cycles(64);
           expect_error();
           expect_reg(REG_RESULT, 32'hFFFF_FFFF, 32'h0, "RESULT after the reset");
@@ -1650,6 +1947,21 @@ package encap_bench;
         end
         write_reg(REG_ARG_ID, 32'(100 + step));
         expect_reg(REG_ARG_ID, 32'h3FF, 32'(100 + step), "ARG_ID repeated after the reset");
+      end
+
+      // argument registers hold their value through reads with random write data
+      note("argument registers read twice");
+      for (int index = 0; index < 4; index++) begin
+        bit [15:0] addresses [4];
+        bit [31:0] masks [4];
+        bit [31:0] value;
+        addresses = '{REG_ARG_LENGTH, REG_ARG_OLD, REG_ARG_ID, REG_ARG_DESC};
+        masks = '{32'h0000_00FF, 32'h8007_FFFF, 32'h0000_03FF, 32'hFFFF_FFFF};
+        value = $urandom();
+        write_reg(addresses[index], value);
+        repeat (2) begin
+          expect_reg(addresses[index], 32'hFFFF_FFFF, value & masks[index], $sformatf("register 0x%04h read again", addresses[index]));
+        end
       end
 
       // in mid-command: the command runs to its end
@@ -1858,7 +2170,14 @@ package encap_bench;
       fetch_next_mode = SETTLING;
       fetch_switch = 1_000_000;
       in_reset = 1'b0;
-      reset_age = 0;
+      reset_closed = 1'b0;
+      reset_count = 0;
+      reset_open_edges = 0;
+      enable_watch = 1'b0;
+      enable_edge = -1;
+      for (int bin = 0; bin < 8; bin++) begin
+        reset_phase_bins[bin] = 0;
+      end
       reset_release_cycle = 0;
       resolve_unbroken = 1'b0;
       fetch_unbroken = 1'b0;
@@ -1910,6 +2229,7 @@ package encap_bench;
         "r1_epochs": test_r1_epochs();
         "r2_r3": test_r2_r3();
         "r5_reset": test_r5_reset();
+        "drop_enable": test_drop_enable();
         "r7_mbist": test_mbist(1'b1);
         "r11_offsets": test_r11_offsets();
         "reg_reset": test_reg_reset();
@@ -1941,6 +2261,12 @@ package encap_bench;
         fail($sformatf("reg_ack rose %0d times with no request", pins.stray_acks));
       end
       note($sformatf("%0d resolves (%0d misses), %0d fetches, %0d drops", total_resolves, total_misses, total_fetches, total_drops));
+      if (reset_count > 0) begin
+        note($sformatf("%0d core resets held past the grace, by eighth of the clk period after a rising edge: %0d %0d %0d %0d %0d %0d %0d %0d", reset_count,
+                       reset_phase_bins[0], reset_phase_bins[1], reset_phase_bins[2], reset_phase_bins[3],
+                       reset_phase_bins[4], reset_phase_bins[5], reset_phase_bins[6], reset_phase_bins[7]));
+        note($sformatf("a port was ready at most %0d rising edges into a core reset, %0d allowed", reset_open_edges, RESET_GRACE));
+      end
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

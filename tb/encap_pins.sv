@@ -32,13 +32,37 @@ interface encap_pins;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  // clk edge count
+  int clk_edges;
+  realtime first_edge_ns;
+  realtime last_edge_ns;
+
+  // core reset watch
+  realtime reset_asserted_ns;
+  realtime reset_phase_ns;
+
   // acknowledge watch
   int ack_rises;
   bit ack_watch;
   int stray_acks;
+  int ack_edge;
+
+  always @(posedge clk) begin
+    clk_edges++;
+    last_edge_ns = $realtime;
+    if (clk_edges == 1) begin
+      first_edge_ns = $realtime;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    reset_asserted_ns = $realtime;
+    reset_phase_ns = $realtime - last_edge_ns;
+  end
 
   always @(posedge reg_ack) begin
     ack_rises++;
+    ack_edge = clk_edges;
     if (ack_watch && !reg_req) begin
       stray_acks++;
     end
