@@ -30,7 +30,7 @@ test:
 	@echo "test: function checks of the top"
 	signoff run signoff/encap_table.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_function
 	@echo "test: function checks of the slice"
-	signoff run signoff/encap_slice.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function
+	signoff run signoff/encap_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function
 	@echo "test: count saturation unit test"
 	$(MAKE) --no-print-directory unit
 	@echo "test: slice through placement"
