@@ -24,7 +24,7 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
      - No advance for a commit that replaces nothing. The head is freed
        only when its epoch and every older one are zero, after the event
        pipelines have emptied. Runs free in order.
-     - run ``r1_epochs``; protocol models ``retire_msg`` and
+     - run ``r1_epochs``, protocol models ``retire_msg`` and
        ``retire_pipe``
    * - R2
      - A miss was not counted, but its drop retires a count that a live
@@ -46,13 +46,13 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
      - high
      - 32-bit counts that saturate, set a sticky error and mark the
        epoch bad, never idle.
-     - unit test of ``vm_retire`` at 4 bits; model ``retire_msg`` with
+     - unit test of ``vm_retire`` at 4 bits, model ``retire_msg`` with
        a saturated count
    * - R5
      - Handles from before a core reset retire afterwards and underflow
        or drain the new counts.
      - high
-     - Resolve stays disabled after reset; fetch and drop are served but
+     - Resolve stays disabled after reset. Fetch and drop are served but
        not counted until the first enable.
      - run ``r5_reset``
    * - R6
@@ -66,8 +66,9 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
      - MBIST started during traffic and a sweep destroys live templates
        and a queued run is later freed while live.
      - high
-     - Start only when idle, drained and every count zero, else refused;
-       ready low during the run; full reinitialization afterwards.
+     - Start only when idle, drained and every count zero, else refused.
+       Ready is low during the run, and everything is initialized again
+       afterwards.
      - run ``r7_mbist``
    * - R8
      - A slab-order shifter sends 1,792 nets across the slice's midline
@@ -108,7 +109,7 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
      - After a core reset, the first COMMIT, or an MBIST run, overwrites
        a slab that a handle from before the reset still fetches.
      - high
-     - A software-set DRAINED bit, cleared by core reset; COMMIT,
+     - A software-set DRAINED bit, cleared by core reset. COMMIT,
        RELEASE, MBIST start and resolve enable are refused until it is
        set.
      - run ``r5_reset``
@@ -117,16 +118,16 @@ Test names are the bench runs (``+test=NAME``) and the flow's run records.
        subtracted, so MBIST is refused forever and a later advance hangs.
      - high
      - Decrements are ignored only from reset until the first resolve
-       enable; after that every fetch and drop is counted.
+       enable. After that every fetch and drop is counted.
      - run ``r5_reset``
    * - R15
      - With long-lived packets and steady commits, the epoch just left
        is never zero, so no old run is freed and COMMIT runs out of
        space.
      - high
-     - Each queue entry keeps the epoch that was left; the head is freed
+     - Each queue entry keeps the epoch that was left, and the head is freed
        when that epoch and every older one are zero.
-     - run ``r1_epochs``; model ``retire_msg``
+     - run ``r1_epochs``, model ``retire_msg``
    * - R16
      - A full slab table can't be changed or emptied, since a replacing
        COMMIT must allocate first and BIND frees nothing.
@@ -152,18 +153,18 @@ checks after the review, and are fixed.
      - covered by
    * - L1
      - After a core reset, a handle from before the reset is dropped just
-       before software sets DRAINED and RESOLVE_EN; its decrement arrives
+       before software sets DRAINED and RESOLVE_EN. Its decrement arrives
        after counting starts and takes a count below zero.
      - high
      - The enable and counting start 16 cycles after DRAINED is set.
-     - model ``retire_msg`` (``bad_enable_early`` fails); bench run
-       ``r5_reset``
+     - model ``retire_msg`` (``bad_enable_early`` fails), bench runs
+       ``drop_enable`` and ``r5_reset``
    * - L2
      - A resolve accepted just before resolve is disabled has its
        increment on the way when MBIST starts with every count at zero.
      - high
      - A start within 16 cycles of resolve being disabled is refused.
-     - model ``retire_msg`` (``bad_mbist_early`` fails); bench run
+     - model ``retire_msg`` (``bad_mbist_early`` fails), bench run
        ``r7_mbist``
    * - L3
      - The slice's readies were gated by its reset input, a port-to-port

@@ -57,7 +57,7 @@ clk             in    1       core clock, 833 ps in ``func`` and ``mbist``, 5 ns
 rst_n           in    1       core reset, active low, asynchronous assertion
 clk_reg         in    1       register port clock, 4 ns, asynchronous to ``clk``
 rst_reg_n       in    1       register port reset, active low, asynchronous assertion
-test_mode       in    1       high in the test modes; bypasses the reset synchronizers
+test_mode       in    1       high in the test modes, where it bypasses the reset synchronizers
 scan_en         in    1       scan shift enable
 scan_in         in    10      scan chain inputs
 scan_out        out   10      scan chain outputs
@@ -78,7 +78,7 @@ resolvep_req_ready      out   1       the slice accepts a request at this edge
 resolvep_req_id         in    10      encapsulation ID
 resolvep_rsp_valid      out   1       response, exactly 4 cycles after acceptance
 resolvep_rsp_hit        out   1       the ID's descriptor is valid
-resolvep_rsp_handle     out   20      handle; on a miss, the epoch with zero elsewhere
+resolvep_rsp_handle     out   20      handle, or on a miss the epoch with zero elsewhere
 ======================= ===== ======= ==========================================
 
 Responses come back in request order, one for each accepted request, and the
@@ -318,20 +318,20 @@ Where requests meet
 ====================================================== ==================================================
 meeting                                                outcome
 ====================================================== ==================================================
-resolve against a descriptor write in the same slice   ready is low for one cycle; requests accepted
+resolve against a descriptor write in the same slice   ready is low for one cycle. Requests accepted
                                                        before that cycle read the old descriptor, those
                                                        after it the new one
 fetch against a slab write in the same slice           the same, with ``fetch_req_ready``
-resolve and fetch of the same ID or run                independent; a fetch reads the run its handle names
+resolve and fetch of the same ID or run                independent. A fetch reads the run its handle names
 epoch advance against resolve                          requests accepted after the slice applies the epoch
                                                        carry the new epoch, and every ID whose descriptor
                                                        changed was written before that
 two commands                                           the second is refused while the first is BUSY
-register access during a command                       registers other than staging are served;
+register access during a command                       registers other than staging are served,
                                                        staging accesses are refused
-register access during the memory test                 as during a command; commands are refused
+register access during the memory test                 as during a command, and commands are refused
 memory test against traffic                            refused unless resolve is disabled, every count is
-                                                       zero, DRAINED is set and no command runs; during the
+                                                       zero, DRAINED is set and no command runs. During the
                                                        test both pipe readies are low
 four pipes retiring in one cycle                       every event is counted in that cycle
 fetch or drop while COUNTING is clear                  served and not counted

@@ -63,7 +63,7 @@ edge ``n+4``.
 ====== =============================================================
 edge   stage
 ====== =============================================================
-n      input register for the ID; the epoch tag is sampled here and
+n      input register for the ID, where the epoch tag is sampled and
        the increment event is sent
 n+1    the descriptor macro samples its address
 n+2    read data captured beside the macro pins, with no logic before
@@ -89,7 +89,7 @@ edge   stage
 n      input register for the handle and the drop flag
 n+1    each bank samples row ``base[10:3]``, or ``base[10:3]+1`` for
        banks below ``base[2:0]``
-n+2    8 x 128 read bits captured beside each bank's pins; decrement
+n+2    8 x 128 read bits captured beside each bank's pins, and the decrement
        event for the handle's epoch
 n+3    8:1 select of every output bit from a one-hot ``base[2:0]``,
        registered at the bit's column
@@ -179,10 +179,10 @@ Advance and retire rules
 Let ``c`` be the current epoch. The version manager
 
 - advances from ``c`` to ``c+1`` only when ``count[c+1]`` is zero, the
-  epoch is not bad, and no queued run is tagged ``c+1``;
+  epoch is not bad, and no queued run is tagged ``c+1``,
 - waits 16 cycles after it broadcasts an advance before it judges any
   count or makes the next advance, so that every increment sent under the
-  old epoch has arrived;
+  old epoch has arrived,
 - frees the queue's head, tagged ``t``, when every epoch from ``c+1`` up to
   ``t`` (counting forward) has a zero count, and frees runs in queue order.
 
@@ -478,9 +478,9 @@ Core reset is asserted asynchronously and released through a two-stage
 synchronizer at the top, then passed to each slice through registers of
 equal depth as a synchronous reset. After it is released:
 
-1. each slice writes zero into all 256 rows of both descriptor macros;
-2. the top clears the master copy, marks all 2,048 slabs free, empties the
-   retire queue and sets every count and the epoch to zero;
+1. Each slice writes zero into all 256 rows of both descriptor macros.
+2. The top clears the master copy, marks all 2,048 slabs free, empties the
+   retire queue and sets every count and the epoch to zero.
 3. INIT_DONE is set once both have finished, within 300 cycles.
 
 Resolve stays disabled until software sets RESOLVE_EN, which is refused
