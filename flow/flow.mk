@@ -68,11 +68,11 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 
 # 2 floorplan, macros, pins and taps
 $(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
-	$(call input_stamp,$< flow/libs.py flow/slice_floorplan.py,$(SLICE_UTILIZATION) $(SLICE_CHANNEL_UM) $(SLICE_HALO_UM) $(SLICE_CORE_MARGIN_UM) $(SLICE_PIN_LAYER) $(SLICE_PIN_PITCH_TRACKS))
+	$(call input_stamp,$< flow/libs.py flow/slice_floorplan.py,$(SLICE_UTILIZATION) $(SLICE_CHANNEL_UM) $(SLICE_STACK_GAP_UM) $(SLICE_HALO_UM) $(SLICE_CORE_MARGIN_UM) $(SLICE_PIN_LAYER) $(SLICE_PIN_PITCH_TRACKS))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp
 	@echo "slice: floorplan"
-	@$(slice_env) SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_CHANNEL_UM=$(SLICE_CHANNEL_UM) \
+	@$(slice_env) SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_CHANNEL_UM=$(SLICE_CHANNEL_UM) SLICE_STACK_GAP_UM=$(SLICE_STACK_GAP_UM) \
 	SLICE_HALO_UM=$(SLICE_HALO_UM) SLICE_CORE_MARGIN_UM=$(SLICE_CORE_MARGIN_UM) \
 	SLICE_PIN_LAYER=$(SLICE_PIN_LAYER) SLICE_PIN_PITCH_TRACKS=$(SLICE_PIN_PITCH_TRACKS) \
 	$(OPENROAD_PYTHON) -log $(SLICE_DIR)/logs/2_floorplan.log \
@@ -151,25 +151,37 @@ slice_back_env = $(slice_env) \
 # The trial global route must pass first, though the tree starts from the
 # placed database.
 $(SLICE_DIR)/7_cts.stamp: $(SLICE_DIR)/5_place.odb $(SLICE_DIR)/6_grt.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/slice_cts.tcl,'$(SLICE_CTS_BUFFERS)' $(SLICE_CTS_ROOT_BUFFER) '$(SLICE_CTS_ARGS)' $(SLICE_CLOCK_MIN_LAYER) $(SLICE_SRAM_EARLY_MIN_PS) $(SLICE_SRAM_EARLY_MAX_PS) $(SLICE_SRAM_TRIES) $(SLICE_SRAM_CLOCK_BUFFER) $(SLICE_SETUP_MARGIN_PS) $(SLICE_HOLD_MARGIN_PS))
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/slice_cts.tcl,'$(SLICE_CTS_BUFFERS)' $(SLICE_CTS_ROOT_BUFFER) '$(SLICE_CTS_ARGS)' $(SLICE_CLOCK_MIN_LAYER) $(SLICE_SRAM_EARLY_MIN_PS) $(SLICE_SRAM_EARLY_MAX_PS) $(SLICE_SRAM_EARLY_SLOW_MAX_PS) $(SLICE_SRAM_TRIES) $(SLICE_SRAM_TAP_BUFFER) $(SLICE_SRAM_CLOCK_BUFFER) $(SLICE_SETUP_MARGIN_PS) $(SLICE_HOLD_MARGIN_PS))
 
 $(SLICE_DIR)/7_cts.odb: $(SLICE_DIR)/7_cts.stamp
 	@echo "slice: clock tree and repair"
 	@$(slice_back_env) SLICE_CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" SLICE_CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
-	  SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_SRAM_EARLY_MIN_PS=$(SLICE_SRAM_EARLY_MIN_PS) SLICE_SRAM_EARLY_MAX_PS=$(SLICE_SRAM_EARLY_MAX_PS) SLICE_SRAM_TRIES=$(SLICE_SRAM_TRIES) \
-	  SLICE_SRAM_CLOCK_BUFFER=$(SLICE_SRAM_CLOCK_BUFFER) \
+	  SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_SRAM_EARLY_MIN_PS=$(SLICE_SRAM_EARLY_MIN_PS) SLICE_SRAM_EARLY_MAX_PS=$(SLICE_SRAM_EARLY_MAX_PS) \
+	  SLICE_SRAM_EARLY_SLOW_MAX_PS=$(SLICE_SRAM_EARLY_SLOW_MAX_PS) SLICE_SRAM_TRIES=$(SLICE_SRAM_TRIES) \
+	  SLICE_SRAM_TAP_BUFFER=$(SLICE_SRAM_TAP_BUFFER) SLICE_SRAM_CLOCK_BUFFER=$(SLICE_SRAM_CLOCK_BUFFER) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/7_cts.log flow/slice_cts.tcl
 
 # 8 global route, repair, detailed route
 $(SLICE_DIR)/8_route.stamp: $(SLICE_DIR)/7_cts.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_route.tcl,$(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SETUP_GATE_PS) $(SLICE_ROUTE_HOLD_GATE_PS) $(SLICE_DROUTE_END_ITER))
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_route.tcl,$(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SETUP_GATE_PS) $(SLICE_ROUTE_HOLD_GATE_PS) $(SLICE_DROUTE_END_ITER) $(SLICE_SLEW_MARGIN_PCT))
 
 $(SLICE_DIR)/8_route.odb: $(SLICE_DIR)/8_route.stamp
 	@echo "slice: routing"
 	@$(slice_back_env) SLICE_LAYER_ADJUSTMENT=$(SLICE_LAYER_ADJUSTMENT) \
 	  SLICE_ROUTE_SETUP_GATE_PS=$(SLICE_ROUTE_SETUP_GATE_PS) SLICE_ROUTE_HOLD_GATE_PS=$(SLICE_ROUTE_HOLD_GATE_PS) \
-	  SLICE_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) \
+	  SLICE_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) SLICE_SLEW_MARGIN_PCT=$(SLICE_SLEW_MARGIN_PCT) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_route.log flow/slice_route.tcl
+
+# 8e timing ECO on the routed database, used when SLICE_FINAL_SOURCE names it
+$(SLICE_DIR)/8_eco.stamp: $(SLICE_DIR)/8_route.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_eco.tcl,$(SLICE_SLEW_MARGIN_PCT) $(SLICE_ECO_SETUP_MARGIN_PS) $(SLICE_ECO_HOLD_MARGIN_PS) $(SLICE_DROUTE_END_ITER))
+
+$(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/8_eco.stamp
+	@echo "slice: timing ECO"
+	@$(slice_back_env) SLICE_SLEW_MARGIN_PCT=$(SLICE_SLEW_MARGIN_PCT) \
+	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS) SLICE_ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
+	  SLICE_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_eco.log flow/slice_eco.tcl
 
 # 9 fill, final database, netlist and parasitics
 $(SLICE_DIR)/9_final.stamp: $(SLICE_DIR)/$(SLICE_FINAL_SOURCE) FORCE
@@ -232,13 +244,14 @@ slice_place: $(SLICE_DIR)/5_place.odb
 slice_grt: $(SLICE_DIR)/6_grt.odb
 slice_cts: $(SLICE_DIR)/7_cts.odb
 slice_route: $(SLICE_DIR)/8_route.odb
+slice_eco: $(SLICE_DIR)/8_eco.odb
 slice_final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 slice_gds: $(SLICE_DIR)/6_final.gds
 slice_handoff: $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 place: slice_place
 
 .PHONY: slice_synth slice_floorplan slice_pdn slice_scan slice_place slice_grt slice_check slice_image place FORCE
-.PHONY: slice_cts slice_route slice_final slice_gds slice_handoff slice_route_image
+.PHONY: slice_cts slice_route slice_eco slice_final slice_gds slice_handoff slice_route_image
 FORCE:
 
 -include flow/flow_top.mk

@@ -2,16 +2,25 @@
 
 TOP_DESIGN = encap_table
 TOP_DIR = $(BUILD)/encap_table
-TOP_THREADS = 4
+TOP_THREADS ?= 4
 
 # slice views
-# The placed slice serves until the routed one exists.
+# The top reads the routed slice's hand-off views. With TOP_SLICE_STAGE =
+# place, views of the placed slice are written here instead, so that the
+# top can be placed before the slice is routed.
+TOP_SLICE_STAGE ?= final
+SLICE_LEF = $(SLICE_DIR)/$(SLICE_TOP).lef
+ifeq ($(TOP_SLICE_STAGE),final)
+TOP_SLICE_LIB_SLOW ?= $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
+TOP_SLICE_LIB_FAST ?= $(SLICE_DIR)/$(SLICE_TOP)_fast.lib
+else
 TOP_SLICE_SOURCE ?= $(SLICE_DIR)/5_place.odb
 TOP_SLICE_CLOCKS ?= ideal
 TOP_VIEW_CORNERS = ss tt ff
 TOP_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
-SLICE_LEF = $(SLICE_DIR)/$(SLICE_TOP).lef
-slice_lib = $(SLICE_DIR)/$(SLICE_TOP)_$(1).lib
+TOP_SLICE_LIB_SLOW ?= $(SLICE_DIR)/$(SLICE_TOP)_ss.lib
+TOP_SLICE_LIB_FAST ?= $(SLICE_DIR)/$(SLICE_TOP)_ff.lib
+endif
 
 # synthesis
 # Slang resolves every module under the slice before it is blackboxed, so
@@ -65,7 +74,7 @@ OPENROAD_TOP_PYTHON = openroad -python -exit -threads $(TOP_THREADS)
 top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
   FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
   FLOW_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)" \
-  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(call slice_lib,ss)" \
+  FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(TOP_SLICE_LIB_SLOW)" \
   FLOW_DONT_USE="$(KIT_DONT_USE)" \
   FLOW_THREADS=$(TOP_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -74,6 +83,9 @@ top_env = FLOW_TECH_LEF=$(KIT_TECH_LEF) \
   TOP_SLICE_MASTER=$(SLICE_TOP)
 
 # 0 slice views, one corner a session
+ifeq ($(TOP_SLICE_STAGE),final)
+$(SLICE_LEF): $(TOP_SLICE_LIB_SLOW)
+else
 $(SLICE_DIR)/views.stamp: $(TOP_SLICE_SOURCE) FORCE
 	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS))
 
@@ -87,7 +99,8 @@ $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 	  $(OPENROAD_TOP) -log $(SLICE_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 
-$(foreach corner,$(TOP_VIEW_CORNERS),$(call slice_lib,$(corner))): $(SLICE_LEF)
+$(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST): $(SLICE_LEF)
+endif
 
 # 1 synthesis with the slice as a hardened block
 $(TOP_DIR)/1_synth.stamp: FORCE
@@ -168,8 +181,156 @@ $(TOP_DIR)/reports/5_timing_%.txt: $(TOP_DIR)/5_place.odb flow/top_timing.tcl $(
 # layout picture for the run records
 # The GUI renders offscreen, since the machine has no display.
 runs/encap_table_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=0.6 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=0.6 IMAGE_DENSITY=1 \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_image.log flow/top_image.tcl
+
+# back-end settings by stage
+TOP_CLOCK_MIN_LAYER = M4
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+TOP_TRUNK_STEP_UM = 100
+TOP_TRUNK_GAP_UM = 2.5
+TOP_TAP_BUFFER = BUFx8_ASAP7_75t_L
+TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
+TOP_PAD_LIMIT = 40
+TOP_BALANCE_PS = 24
+TOP_SRAM_EARLY_MIN_PS = 40
+TOP_SRAM_EARLY_MAX_PS = 60
+TOP_SRAM_TRIES = 4
+TOP_SRAM_REACH_UM = 100
+TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+TOP_SETUP_MARGIN_PS = 0
+TOP_HOLD_MARGIN_PS = 5
+TOP_HOLD_BUFFER_PERCENT = 60
+TOP_LAYER_ADJUSTMENT = 0.25
+TOP_ROUTE_SETUP_GATE_PS = 40
+TOP_ROUTE_HOLD_GATE_PS = 10
+TOP_DECAP_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt))
+TOP_DECAP_BIN_UM = 10
+TOP_DECAP_MAX_DENSITY = 0.5
+TOP_DROUTE_END_ITER = 30
+TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_SLICE_INSERTION ?= $(SLICE_DIR)/reports/9_final.txt
+TOP_BACK_STAMP = $(TOP_SLICE_INSERTION) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(call top_sdc,func) flow/top_libs.tcl flow/read_sdc.tcl flow/top_common.tcl flow/top_clock.tcl
+
+top_back_env = $(top_env) \
+  FLOW_LIBS_FAST="$(KIT_LIBS_FF) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(TOP_SLICE_LIB_FAST)" \
+  TOP_SLICE_INSERTION=$(TOP_SLICE_INSERTION) \
+  SDC_FILES="$(call top_sdc,func)" \
+  TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) \
+  TOP_CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+
+# 7 clock trunk and tree, SRAM clocks on the register tree, repair at both corners
+$(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/5_place.odb FORCE
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_cts.tcl,'$(TOP_CTS_BUFFERS)' $(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_MIN_LAYER) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_GAP_UM) $(TOP_TAP_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_LIMIT) $(TOP_BALANCE_PS) $(TOP_SRAM_EARLY_MIN_PS) $(TOP_SRAM_EARLY_MAX_PS) $(TOP_SRAM_TRIES) $(TOP_SRAM_REACH_UM) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
+	$(top_back_env) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
+	  TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_STEP_UM=$(TOP_TRUNK_STEP_UM) TOP_TRUNK_GAP_UM=$(TOP_TRUNK_GAP_UM) \
+	  TOP_TAP_BUFFER=$(TOP_TAP_BUFFER) TOP_PAD_BUFFER=$(TOP_PAD_BUFFER) TOP_PAD_LIMIT=$(TOP_PAD_LIMIT) \
+	  TOP_BALANCE_PS=$(TOP_BALANCE_PS) TOP_SRAM_EARLY_MIN_PS=$(TOP_SRAM_EARLY_MIN_PS) \
+	  TOP_SRAM_EARLY_MAX_PS=$(TOP_SRAM_EARLY_MAX_PS) TOP_SRAM_TRIES=$(TOP_SRAM_TRIES) TOP_SRAM_REACH_UM=$(TOP_SRAM_REACH_UM) \
+	  TOP_SRAM_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/7_cts.log flow/top_cts.tcl
+
+# 8 global route and repair, then decap and detailed route
+$(TOP_DIR)/8_1_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+
+$(TOP_DIR)/8_1_grt.odb: $(TOP_DIR)/8_1_grt.stamp
+	$(top_back_env) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_1_grt.log flow/top_route.tcl
+
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/8_1_grt.odb FORCE
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_detail.tcl,$(TOP_ROUTE_SETUP_GATE_PS) $(TOP_ROUTE_HOLD_GATE_PS) '$(TOP_DECAP_CELLS)' $(TOP_DECAP_BIN_UM) $(TOP_DECAP_MAX_DENSITY) '$(TOP_FILL_CELLS)' $(TOP_DROUTE_END_ITER))
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
+	$(top_back_env) TOP_ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) TOP_ROUTE_HOLD_GATE_PS=$(TOP_ROUTE_HOLD_GATE_PS) \
+	  TOP_DECAP_CELLS="$(TOP_DECAP_CELLS)" TOP_DECAP_BIN_UM=$(TOP_DECAP_BIN_UM) \
+	  TOP_DECAP_MAX_DENSITY=$(TOP_DECAP_MAX_DENSITY) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_2_detail.log flow/top_detail.tcl
+
+# 9 fill, final database, netlist and parasitics
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb FORCE
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_final.tcl,'$(TOP_FILL_CELLS)')
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.stamp
+	$(top_back_env) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/9_final.log flow/top_final.tcl
+
+# GDS from the final DEF, the kit's cell layouts and the routed slice
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds flow/top_gds.py
+	GDS_TOP=$(TOP_DESIGN) GDS_DEF=$(TOP_DIR)/6_final.def GDS_OUT=$@.tmp \
+	  GDS_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(SLICE_LEF)" \
+	  GDS_CELLS="$(KIT_CELL_GDS)" GDS_BLOCKS="$(SLICE_DIR)/6_final.gds" GDS_ALLOW_EMPTY='fakeram.*' \
+	  klayout -zz -r flow/top_gds.py > $(TOP_DIR)/logs/9_gds.log 2>&1 || { tail $(TOP_DIR)/logs/9_gds.log; exit 1; }
+	grep '^gds:' $(TOP_DIR)/logs/9_gds.log | grep -v 'merged /'
+	mv $@.tmp $@
+
+# layout picture of the routed top
+runs/encap_table_route.png: $(TOP_DIR)/6_final.odb flow/top_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_OUT=$@ IMAGE_UM_PER_PIXEL=1.0 IMAGE_DENSITY=0 \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/9_image.log flow/top_image.tcl
+
+# flat timing across both levels, one session a mode and corner
+# The parasitics are the flow's own extraction of each level's final
+# database. Insertion and skew are held to the specification's limits.
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_MODES = func shift mbist
+FLAT_CORNERS = slow fast
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_SLICE_SPEF ?= $(SLICE_DIR)/6_final.spef
+FLAT_INSERTION_LIMIT_PS ?= 595
+FLAT_SKEW_LIMIT_PS = 100
+flat_libs = $(KIT_LIBS_$(1)) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS))
+flat_env = FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_DIR)/6_final.v \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+  FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS)
+
+# Run one mode at one corner: $(1) mode, $(2) corner, $(3) report
+define flat_session
+case $(2) in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
+$(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs" FLAT_REPORT=$(3) \
+  FLAT_SDC="$(call top_sdc,$(1))" \
+  sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $(3)).log 2>&1
+endef
+
+flat_timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  pids=""; \
+	  for mode in $(FLAT_MODES); do \
+	    echo "flat_timing: $$mode at $$corner"; \
+	    ( $(call flat_session,$$mode,$$corner,$(FLAT_DIR)/$${mode}_$$corner.txt) ) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h '^flat:' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).log)); \
+	exit $$status
+
+# Feed the script a missing slice SPEF, then a cut insertion limit, and
+# pass only when it fails each time with the expected message.
+flat_fail_spef: FLAT_SLICE_SPEF = $(FLAT_DIR)/fails/missing.spef
+flat_fail_spef: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(FLAT_DIR)/fails
+	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/no_spef.txt) ); then \
+	  echo "flat_timing_fails: passed without the slice SPEF"; exit 1; fi
+	@grep "FAIL can't read $(FLAT_SLICE_SPEF)" $(FLAT_DIR)/fails/no_spef.log
+
+flat_fail_limit: FLAT_INSERTION_LIMIT_PS = 100
+flat_fail_limit: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(FLAT_DIR)/fails
+	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/cut_limit.txt) ); then \
+	  echo "flat_timing_fails: passed with a 100 ps insertion limit"; exit 1; fi
+	@grep "MISS.*insertion" $(FLAT_DIR)/fails/cut_limit.log
+
+flat_timing_fails: flat_fail_spef flat_fail_limit
+	@echo "flat_timing_fails: failed as expected on both inputs"
 
 slice_views: $(SLICE_LEF)
 top_synth: $(TOP_DIR)/1_synth.v
@@ -178,6 +339,11 @@ top_pdn: $(TOP_DIR)/3_pdn.odb
 top_scan: $(TOP_DIR)/4_scan.odb
 top_place: $(TOP_DIR)/5_place.odb $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/5_timing_$(mode).txt)
 top_image: runs/encap_table_place.png
+top_cts: $(TOP_DIR)/7_cts.odb
+top_route: $(TOP_DIR)/8_route.odb
+top_final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+top_route_image: runs/encap_table_route.png
 place: top_place
 
 .PHONY: slice_views top_synth top_floorplan top_pdn top_scan top_place top_image
+.PHONY: top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit

@@ -70,16 +70,44 @@ def drivers_through_repeaters(net, depth=0):
     return found
 
 
+def register_loads(net, domain_of, depth=0):
+    """Register pins that a net reaches through combinational cells, with
+    None for a port or a cone too deep to follow."""
+    found = []
+    if net is None:
+        return found
+    if depth > 3 or net.getBTerms():
+        return [None]
+    for load in net.getITerms():
+        if not load.isInputSignal():
+            continue
+        inst = load.getInst()
+        if inst.getName() in domain_of or inst.getMaster().isBlock():
+            found.append(load)
+        else:
+            found.extend(register_loads(output_term(inst).getNet(), domain_of, depth + 1))
+    return found
+
+
 def first_stages(block, domain_of):
-    """Registers whose D comes from a register of another clock, through repeaters at most."""
+    """Registers whose D comes from a register of another clock through
+    repeaters, and whose output reaches the D pin of one register of their
+    own clock and nothing else. The path to the second stage may pass a
+    reset gate. Held data captured across the crossing feeds logic, so it
+    stays a scan flop."""
     names = set()
     for inst in block.getInsts():
         data = iterm(inst, "D")
         if data is None or data.getNet() is None or inst.getName() not in domain_of:
             continue
-        for other in drivers_through_repeaters(data.getNet()):
-            if other in domain_of and domain_of[other] != domain_of[inst.getName()]:
-                names.add(inst.getName())
+        foreign = [other for other in drivers_through_repeaters(data.getNet())
+                   if other in domain_of and domain_of[other] != domain_of[inst.getName()]]
+        if not foreign:
+            continue
+        loads = register_loads(output_term(inst).getNet(), domain_of)
+        if len(loads) == 1 and loads[0] is not None and loads[0].getMTerm().getName() == "D" \
+                and domain_of.get(loads[0].getInst().getName()) == domain_of[inst.getName()]:
+            names.add(inst.getName())
     return names
 
 
@@ -159,7 +187,7 @@ def replace(arguments):
 
 
 def serpentine(flops, band, descending):
-    """Order flops in bands of y, alternating the x direction."""
+    """Order flops in bands of depth, alternating the direction across."""
     rows = {}
     for flop in flops:
         rows.setdefault(int(flop[2] // band), []).append(flop)
@@ -167,6 +195,11 @@ def serpentine(flops, band, descending):
     for number, key in enumerate(sorted(rows, reverse=descending)):
         order += sorted(rows[key], key=lambda flop: flop[1], reverse=number % 2 == 1)
     return order
+
+
+def pin_center(block, name):
+    box = block.findBTerm(name).getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
 def stitch(arguments):
@@ -194,6 +227,21 @@ def stitch(arguments):
         if clock not in plan:
             sys.exit(f"scan: flops on clock {clock} have no chain")
 
+    # Measure along the depth from the pin edge. On a west or east edge the
+    # axes swap, so the same serpentine runs away from the pins and back.
+    die = block.getDieArea()
+    pin_x, pin_y = pin_center(block, f"{arguments.scan_in}[{next(iter(plan.values()))[0]}]")
+    sideways = min(pin_x - die.xMin(), die.xMax() - pin_x) < min(pin_y - die.yMin(), die.yMax() - pin_y)
+    if sideways:
+        far_side = pin_x > (die.xMin() + die.xMax()) / 2
+        by_domain = {clock: [(inst, y, x) for inst, x, y in flops] for clock, flops in by_domain.items()}
+    else:
+        far_side = pin_y > (die.yMin() + die.yMax()) / 2
+
+    def across(name):
+        x, y = pin_center(block, name)
+        return y if sideways else x
+
     report = open(arguments.order, "w")
     report.write("# chain position instance; every SDFH inverts from SI to QN\n")
     for clock, chains in plan.items():
@@ -201,20 +249,26 @@ def stitch(arguments):
 
         # Split the flops into vertical strips, one a chain, and match the
         # strips to the chains by the x of their scan_in pins.
-        pins = []
-        for chain in chains:
-            box = block.findBTerm(f"{arguments.scan_in}[{chain}]").getBBox()
-            pins.append(((box.xMin() + box.xMax()) / 2, chain))
+        pins = [(across(f"{arguments.scan_in}[{chain}]"), chain) for chain in chains]
         strips = [flops[len(flops) * n // len(chains):len(flops) * (n + 1) // len(chains)] for n in range(len(chains))]
         for strip, (pin_x, chain) in zip(strips, sorted(pins)):
             if len(strip) > arguments.max_flops:
                 sys.exit(f"scan: chain {chain} would hold {len(strip)} flops, above {arguments.max_flops}")
 
-            # down the west half of the strip and back up the east half
+            # away from the pins in one half of the strip and back in the other
             middle = sorted(flop[1] for flop in strip)[len(strip) // 2] if strip else 0
-            west = [flop for flop in strip if flop[1] < middle]
-            east = [flop for flop in strip if flop[1] >= middle]
-            order = serpentine(west, arguments.band, True) + serpentine(east, arguments.band, False)
+            outward = [flop for flop in strip if flop[1] < middle]
+            inward = [flop for flop in strip if flop[1] >= middle]
+            order = serpentine(outward, arguments.band, far_side) + serpentine(inward, arguments.band, not far_side)
+
+            # End on the flop nearest the scan_out pin, so the path to the
+            # pin is a short wire and no repeater chain.
+            if order:
+                out_x, out_y = pin_center(block, f"{arguments.scan_out}[{chain}]")
+                box_of = [flop[0].getBBox() for flop in order]
+                distance = [abs((box.xMin() + box.xMax()) / 2 - out_x) + abs((box.yMin() + box.yMax()) / 2 - out_y)
+                            for box in box_of]
+                order.append(order.pop(distance.index(min(distance))))
 
             # connect SI to the previous QN, from scan_in to scan_out
             previous = port_net(block, f"{arguments.scan_in}[{chain}]")

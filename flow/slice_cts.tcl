@@ -61,26 +61,39 @@ proc ungated_tree_nets {root} {
   return $found
 }
 
-# Give each SRAM a clock buffer of its own, placed beside the tree buffer
-# that feeds it. The SRAM pin loads 25 fF and may lie 90 um away, which
-# would slow the registers behind any tree net that carried it.
-set master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
+# Give each SRAM two clock buffers of its own: a small one beside the tree
+# buffer that feeds it, and a large one beside its clock pin. The pin loads
+# 25 fF and may lie 90 um from the tree, which would slow the registers
+# behind any tree net that carried it.
+set tap_master [[ord::get_db] findMaster $::env(SLICE_SRAM_TAP_BUFFER)]
+set pin_master [[ord::get_db] findMaster $::env(SLICE_SRAM_CLOCK_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
 set index 0
 set buffers {}
 foreach sram $srams {
   set inst [lindex $sram 0]
   set pin [$inst findITerm clk]
-  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  lassign [$pin getAvgXY] -> x y
+  set box [$inst getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2 * $dbu : $dbu}]
+  set tap [odb::dbInst_create $block $tap_master sram_clktap_$index]
+  set buffer [odb::dbInst_create $block $pin_master sram_clkbuf_$index]
+  $tap setPlacementStatus PLACED
+  $buffer setLocation [expr {$x + $side}] [expr {$y - $dbu}]
   $buffer setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block sram_clkfeed_$index]
   set net [odb::dbNet_create $block sram_clk_$index]
+  $feed_net setSigType CLOCK
   $net setSigType CLOCK
+  [$tap findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lappend buffers $buffer
+  lappend buffers $tap
   incr index
 }
 
-# Move a buffer next to the driver of the net at its input
+# Move a tap buffer next to the driver of the net at its input
 proc feed {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
@@ -97,7 +110,7 @@ proc tree_arrivals {block} {
   set found {}
   foreach pair [ungated_tree_nets [$block findNet clk]] {
     lassign $pair net output
-    if {[string match sram_clk_* [$net getName]]} {
+    if {[string match sram_clk* [$net getName]]} {
       continue
     }
     lappend found [list $net [clock_arrivals [iterm_pin $output]]]
@@ -114,11 +127,12 @@ proc mean_arrivals {} {
   return $means
 }
 
-# How far a clock lands outside the early window at each corner, with a
-# small pull towards its middle
-proc window_cost {early_by_corner low high} {
+# How far a clock lands outside its early window at each corner, with a
+# small pull towards the window's middle
+proc window_cost {early_by_corner windows} {
   set cost 0.0
   dict for {corner early} $early_by_corner {
+    lassign [dict get $windows $corner] low high
     set cost [expr {$cost + max(0.0, $low - $early, $early - $high) + 0.01 * abs($early - ($low + $high) / 2.0)}]
   }
   return $cost
@@ -133,13 +147,16 @@ proc sram_early {inst means} {
   return $early
 }
 
-# Feed each buffer from the ungated tree net that puts its SRAM in the
-# window at both corners. The macros sample early because their inputs
+# Feed each tap from the ungated tree net that puts its SRAM in the early
+# window at the fast corner. The macros sample early because their inputs
 # need 50 ps of hold at every corner, and the read path has room for it.
-# The few nets predicted best are each tried and measured, since the
-# buffer's delay depends on how far its input wire runs.
-set low $::env(SLICE_SRAM_EARLY_MIN_PS)
-set high $::env(SLICE_SRAM_EARLY_MAX_PS)
+# The lead grows by about half at the slow corner, where only its top is
+# bounded, to keep setup into the macros. The few nets predicted best are
+# each tried and measured, since the wire from the tap to the pin buffer
+# does not scale with the corner.
+set windows [dict create \
+  fast [list $::env(SLICE_SRAM_EARLY_MIN_PS) $::env(SLICE_SRAM_EARLY_MAX_PS)] \
+  slow [list 0 $::env(SLICE_SRAM_EARLY_SLOW_MAX_PS)]]
 set first [lindex [lindex [tree_arrivals $block] 0] 0]
 foreach buffer $buffers {
   feed $buffer $first
@@ -165,7 +182,7 @@ foreach buffer $buffers sram $srams {
     dict for {corner early} $current {
       dict set predicted $corner [expr {$early - ([dict get $arrivals $corner] - [dict get $driver $corner])}]
     }
-    lappend ranked [list [window_cost $predicted $low $high] $net]
+    lappend ranked [list [window_cost $predicted $windows] $net]
   }
 
   # try the best few
@@ -175,7 +192,7 @@ foreach buffer $buffers sram $srams {
     feed $buffer $net
     estimate_parasitics -placement
     set early [sram_early $inst $means]
-    set cost [window_cost $early $low $high]
+    set cost [window_cost $early $windows]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $early]
     }

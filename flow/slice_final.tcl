@@ -19,11 +19,22 @@ check_supply final
 # the router's patches.
 write_db $::env(DESIGN_DIR)/6_final.odb
 write_def $::env(DESIGN_DIR)/6_final.def
-write_verilog $::env(DESIGN_DIR)/6_final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(DESIGN_DIR)/6_final.v
 
-# extract and time both corners on the extracted wires
+# Extract with the kit's one set of rules, then time both corners on it.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(DESIGN_DIR)/6_final.spef
+read_spef -corner slow $::env(DESIGN_DIR)/6_final.spef
+read_spef -corner fast $::env(DESIGN_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]

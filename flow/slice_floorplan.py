@@ -17,6 +17,7 @@ halo = float(os.environ["SLICE_HALO_UM"])
 margin = float(os.environ["SLICE_CORE_MARGIN_UM"])
 pin_layer = os.environ["SLICE_PIN_LAYER"]
 pin_tracks = int(os.environ["SLICE_PIN_PITCH_TRACKS"])
+stack_gap = float(os.environ["SLICE_STACK_GAP_UM"])
 
 tech, design = load(netlist=netlist, top=os.environ["DESIGN_TOP"])
 block = design.getBlock()
@@ -100,7 +101,10 @@ design.evalTclString(
     f" -core_area {{{margin:.3f} {margin:.3f} {margin + core_width:.3f} {margin + core_height:.3f}}}")
 design.evalTclString(f"source {platform}/openRoad/make_tracks.tcl")
 
-# place the macro row flush with the core's north edge, on the M4 pitch
+# Place the macro row flush with the core's north edge, on the M4 pitch.
+# The descriptor pair is stacked with a gap, because the lowest read data
+# pin of the upper macro sits 48 nm above its edge and a wire leaving it
+# breaks M4 spacing to the lower macro's obstruction when they abut.
 core = block.getCoreArea()
 m4_pitch = 0.048
 top = um(core.yMax())
@@ -112,7 +116,7 @@ for (orient, insts, gap), offset in zip(columns, column_x):
         inst.setOrient(orient)
         inst.setLocation(dbu_of(um(core.xMin()) + offset), dbu_of(y))
         inst.setPlacementStatus("FIRM")
-        y_top = y
+        y_top = y - stack_gap
         box = inst.getBBox()
         print(f"floorplan: {inst.getName()} {orient} at ({um(box.xMin()):.3f}, {um(box.yMin()):.3f})")
 

@@ -44,8 +44,10 @@ estimate_parasitics -global_routing
 set before [slack_line "route: global route"]
 puts $before
 
-# Repair against the global routes, then route the moved cells again.
-repair_design
+# Repair against the global routes, then route the moved cells again. Slew
+# and capacitance get a margin, because the long nets of the MBIST fan-out
+# come out slower once extracted than their global routes estimate.
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN_PCT) -cap_margin $::env(SLICE_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
 global_route -start_incremental
@@ -72,7 +74,6 @@ check_antennas -report_file $reports/8_antennas.txt
 
 # detailed route
 detailed_route -output_drc $reports/8_route_drc.rpt -output_maze $reports/8_route_maze.log \
-  -bottom_routing_layer $::env(SLICE_MIN_LAYER) -top_routing_layer $top_layer \
   -droute_end_iter $::env(SLICE_DROUTE_END_ITER) -verbose 1
 
 # violations left by the router

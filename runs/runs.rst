@@ -14,7 +14,17 @@ slice_place_1, run 6        placement  +0.8      0          --      --        --
 slice_grt_1                 global     -32.5     -1,334     --      0         --    --
 top_place_1                 placement  -411.7    -117,299   -4.7    --        --    --
 top_place_2                 placement  -15.3     -15.3      +11.7   --        --    1,941
+top_place_3                 placement  --        --         --      --        --    --
+slice_cts_1                 clock      +28.0     0          -0.8    --        --    --
+slice_route_1, run 1        global     -80.2     -1,030     -1.5    0         --    --
+slice_route_1, run 2        detailed   -27.6     --         +5.0    0         1     2,906.9
+slice_route_1, run 3        detailed   -5.3      -8.0       +2.4    0         0     --
+top_cts_1                   clock      -239.5    -2,212.5   -8.5    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
+
+The slice's clock tree row is repaired slack with placement parasitics.
+Route runs 1 and 3 give the repaired slack on global routes, and run 2 the
+sign-off command's figures on its extraction, with hold at FF.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

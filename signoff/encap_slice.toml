@@ -35,6 +35,11 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The slice takes its reset already synchronized by the top, whose synchronizer test_mode bypasses, so no slice logic reads it. The port stays so that the slice's pins match the top's wiring."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

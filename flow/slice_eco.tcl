@@ -1,0 +1,109 @@
+# Slice timing ECO on the routed database
+
+source flow/slice_libs.tcl
+source flow/read_sdc.tcl
+source flow/check_supply.tcl
+read_db $::env(DESIGN_DIR)/8_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(DESIGN_DIR)/reports
+
+proc slack_line {stage} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  return [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $stage $setup $tns $hold]
+}
+
+# time on the extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(DESIGN_DIR)/8_route.spef
+read_spef -corner slow $::env(DESIGN_DIR)/8_route.spef
+read_spef -corner fast $::env(DESIGN_DIR)/8_route.spef
+set before [slack_line "eco: extracted"]
+puts $before
+
+# Lock the routed cells, so that legalization moves only what repair adds
+# or resizes.
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# repair slew, setup and hold on the extracted parasitics
+set_routing_layers -signal $::env(SLICE_SIGNAL_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
+  -clock $::env(SLICE_CLOCK_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
+global_route -start_incremental
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN_PCT) -cap_margin $::env(SLICE_SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_ECO_SETUP_MARGIN_PS)
+
+# resized cells may move too
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $routed [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net whose pins were added, resized or moved, so
+# that the router joins them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+check_placement -verbose
+global_connect
+check_supply eco
+
+# route the touched nets
+detailed_route -output_drc $reports/8_eco_drc.rpt \
+  -droute_end_iter $::env(SLICE_DROUTE_END_ITER) -verbose 1
+set violations 0
+if {[file exists $reports/8_eco_drc.rpt]} {
+  set handle [open $reports/8_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+
+set handle [open $reports/8_eco.txt w]
+puts $handle $before
+puts $handle "eco: [dict size $touched] nets routed again"
+puts $handle "eco: detailed route violations $violations"
+close $handle
+puts "eco: detailed route violations $violations"
+
+write_db $::env(DESIGN_DIR)/8_eco.odb
+if {$violations != 0} {
+  error "eco: $violations violations left after detailed routing"
+}

@@ -1,0 +1,560 @@
+# Top clock tree
+
+source flow/top_libs.tcl
+source flow/read_sdc.tcl
+source flow/top_common.tcl
+source flow/top_clock.tcl
+read_db $::env(DESIGN_DIR)/5_place.odb
+read_constraints $::env(SDC_FILES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 to M7 at 12 to 19, so the clock gets M5's values.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+  -clock $::env(TOP_CLOCK_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+
+# Take the slices and SRAMs off the clock net
+# The tree builder would put them on a macro tree balanced against nothing.
+# The slices are hung on the trunk and the SRAMs on the register tree.
+set slices {}
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  [$inst findITerm clk] disconnect
+  if {[[$inst getMaster] getName] eq $::env(TOP_SLICE_MASTER)} {
+    lappend slices $inst
+  } else {
+    lappend srams $inst
+  }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+puts "cts: [llength $slices] slice and [llength $srams] SRAM clock pins taken off the tree"
+
+# Make a placed buffer between two nets
+proc add_buffer {name master_name x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Lay a line of trunk buffers from a net to a point
+# Buffers stand at even steps of at most the trunk step, the last one at
+# the end point, so two lines of equal length have equal delay.
+proc trunk_line {input x0 y0 x1 y1 name} {
+  global step trunk_nets
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step))))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set output [clock_net ${name}_$index]
+    add_buffer ${name}_buffer_$index $::env(TOP_TRUNK_BUFFER) $x $y $net $output
+    lappend trunk_nets $output
+    set net $output
+  }
+  return $net
+}
+
+# Split a net into a balanced tree of lines, returning {x net} of each leaf
+proc split_tree {input x y spans name} {
+  if {![llength $spans]} {
+    return [list [list $x $input]]
+  }
+  set span [lindex $spans 0]
+  set leaves {}
+  foreach side {-1 1} label {w e} {
+    set end [expr {$x + $side * $span}]
+    set net [trunk_line $input $x $y $end $y ${name}$label]
+    set leaves [concat $leaves [split_tree $net $end $y [lrange $spans 1 end] ${name}$label]]
+  }
+  return $leaves
+}
+
+# Place the trunk
+# It rises from the clk pin through the west margin to just above the
+# slices and runs east to the centre of the slice row. Two balanced trees
+# branch there: one to the four slice clk pins, and one for the top's own
+# registers, which starts with a shared delay line and ends in one leaf a
+# region of the strip.
+set port_net [$block findNet clk]
+set step [expr {int($::env(TOP_TRUNK_STEP_UM) * $dbu)}]
+set core [$block getCoreArea]
+set margin_x [$core xMin]
+set pin_y [[[$block findBTerm clk] getBBox] yMin]
+set slice_top 0
+set pins {}
+foreach inst $slices {
+  set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+  set pin_box [[$inst findITerm clk] getBBox]
+  lappend pins [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
+lassign $pins pin0 pin1 pin2 pin3
+set trunk_y [expr {$slice_top + int($::env(TOP_TRUNK_GAP_UM) * $dbu)}]
+set top_y [expr {$trunk_y + int($::env(TOP_TRUNK_GAP_UM) * $dbu)}]
+set centre [expr {($pin0 + $pin1 + $pin2 + $pin3) / 4}]
+set slice_spans [list [expr {($pin2 + $pin3 - $pin0 - $pin1) / 4}] [expr {($pin1 - $pin0 + $pin3 - $pin2) / 4}]]
+set die_width [[$block getDieArea] dx]
+set top_spans [list [expr {$die_width / 4}] [expr {$die_width / 8}] [expr {$die_width / 16}]]
+
+# Collect the top's sinks before the port net is cut
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+set trunk_nets {}
+set corner_net [trunk_line $port_net $margin_x $pin_y $margin_x $trunk_y clk_rise]
+set centre_net [trunk_line $corner_net $margin_x $trunk_y $centre $trunk_y clk_run]
+set slice_leaves [split_tree $centre_net $centre $trunk_y $slice_spans clk_slices]
+set delay_net [clock_net clk_top_delay]
+set delay_buffer [add_buffer clk_top_delay_buffer $::env(TOP_TRUNK_BUFFER) $centre $top_y $centre_net $delay_net]
+set top_leaves [split_tree $delay_net $centre $top_y $top_spans clk_top]
+puts "cts: trunk of [llength $trunk_nets] $::env(TOP_TRUNK_BUFFER), at most [expr {$step / $dbu}] um apart"
+
+# Tap each slice at its leaf
+set taps {}
+set tap_x {}
+foreach inst $slices leaf $slice_leaves {
+  lassign $leaf x net
+  set name [$inst getName]
+  set output [clock_net clk_$name]
+  dict set taps $name [add_buffer clk_tap_$name $::env(TOP_TAP_BUFFER) $x $trunk_y $net $output]
+  dict set tap_x $name $x
+  [$inst findITerm clk] connect $output
+}
+
+# Tap the top's sinks at the nearest leaf
+# Flip-flops and clock gates of a region get taps of their own, because a
+# gate's registers sit one gate and one subtree later than its neighbours.
+set groups {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
+  set x [lindex [$inst getLocation] 0]
+  set nearest 0
+  foreach leaf $top_leaves index [lsearch -all $top_leaves *] {
+    if {abs([lindex $leaf 0] - $x) < abs([lindex [lindex $top_leaves $nearest] 0] - $x)} {
+      set nearest $index
+    }
+  }
+  dict lappend groups "${kind}_$nearest" $iterm
+}
+set tree_nets {}
+dict for {name members} $groups {
+  lassign [lindex $top_leaves [lindex [split $name _] 1]] x net
+  set output [clock_net clk_$name]
+  dict set taps $name [add_buffer clk_tap_$name $::env(TOP_TAP_BUFFER) $x $top_y $net $output]
+  dict set tap_x $name $x
+  foreach iterm $members {
+    $iterm connect $output
+  }
+  lappend tree_nets [$output getName]
+  puts "cts: tap $name at x [format %.1f [expr {double($x) / $dbu}]] um, [llength $members] sinks"
+}
+
+# Build a tree below each top tap, each gate and the register port clock
+# Naming the nets keeps the tree builder off the trunk.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+lappend tree_nets clk_reg
+clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -clk_nets $tree_nets
+set_propagated_clock [all_clocks]
+
+# Give the trunk double width and spacing
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+estimate_parasitics -placement
+report_levels "cts: trees" $slices
+
+# Register clock pins below a net, through buffers, inverters and gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend found [iterm_pin $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# Mean register arrival of each tap at the slow corner
+proc tap_means {taps slices} {
+  set means {}
+  foreach row [dict get [level_insertion $slices] slow slices] {
+    dict set means [lindex $row 0] [lindex $row 3]
+  }
+  dict for {name tap} $taps {
+    if {[dict exists $means $name]} {
+      continue
+    }
+    set times {}
+    foreach pin [registers_below [[$tap findITerm Y] getNet]] {
+      lappend times [dict get [clock_arrivals $pin] slow]
+    }
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Put one more pad buffer ahead of a buffer
+proc add_pad {name buffer {master ""}} {
+  if {$master eq ""} {
+    set master $::env(TOP_PAD_BUFFER)
+  }
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set count 0
+  while {[[ord::get_db_block] findInst clk_pad_${name}_$count] ne "NULL"} {
+    incr count
+  }
+  set padded [clock_net clk_pad_${name}_$count]
+  $input disconnect
+  $input connect $padded
+  lassign [$buffer getLocation] x y
+  add_buffer clk_pad_${name}_$count $master $x $y $net $padded
+}
+
+# Take out the pad next to a buffer
+proc remove_pad {buffer} {
+  set input [$buffer findITerm A]
+  set padded [$input getNet]
+  foreach iterm [$padded getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  if {![string match clk_pad_* [$pad getName]]} {
+    return 0
+  }
+  set net [[$pad findITerm A] getNet]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $padded
+  $input connect $net
+  return 1
+}
+
+proc pad_count {name} {
+  set count 0
+  while {[[ord::get_db_block] findInst clk_pad_${name}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# Delay the top's tree as a whole
+# The top's registers sit one subtree below their leaf, while a slice's
+# sit its own tree behind its pin, so the top's tree is delayed by the
+# difference on the shared line ahead of it. Pads there are common to
+# every top register and add no skew under variation. They are trunk
+# buffers, since a small pad ahead of the line's large input is slow.
+set tolerance $::env(TOP_BALANCE_PS)
+set means [tap_means $taps $slices]
+set target 0.0
+set top_sum 0.0
+set top_count 0
+dict for {name mean} $means {
+  if {[string match u_slice* $name]} {
+    set target [expr {max($target, $mean)}]
+  } else {
+    set top_sum [expr {$top_sum + $mean}]
+    incr top_count
+  }
+}
+set top_mean [expr {$top_sum / $top_count}]
+add_pad top $delay_buffer $::env(TOP_TRUNK_BUFFER)
+estimate_parasitics -placement
+set pad_delay [expr {max(1.0, [lindex [dict get [level_insertion $slices] slow top] 1] - $top_mean)}]
+set shared [expr {int(round(($target - $top_mean) / $pad_delay)) - 1}]
+for {set count 0} {$count < min($shared, $::env(TOP_PAD_LIMIT))} {incr count} {
+  add_pad top $delay_buffer $::env(TOP_TRUNK_BUFFER)
+}
+puts [format "cts: top tree delayed by %d pads of %.1f ps towards %.1f ps" [pad_count top] $pad_delay $target]
+
+# Trim each tap against the same target
+# A round adds as many pads as the lag surely needs, or takes one out
+# where a tap runs late, until every tap is within the tolerance.
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set means [tap_means $taps $slices]
+  set changed 0
+  dict for {name mean} $means {
+    set off [expr {$target - $mean}]
+    if {$off > $tolerance / 2.0} {
+      for {set count 0} {$count < max(1, int($off / $tolerance))} {incr count} {
+        add_pad $name [dict get $taps $name]
+      }
+      incr changed
+    } elseif {-$off > $tolerance / 2.0} {
+      incr changed [remove_pad [dict get $taps $name]]
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set pads [pad_count top]
+dict for {name mean} $means {
+  incr pads [pad_count $name]
+  puts [format "cts: tap %s has %d pad buffers, mean %.1f ps against %.1f" $name [pad_count $name] $mean $target]
+}
+report_levels "cts: balanced" $slices
+
+# Tree nets that carry the ungated clock below a tap
+proc ungated_tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next ne "NULL"} {
+        lappend found [list $next $output]
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
+# Mean arrival of the top's registers by corner
+proc top_means {slices} {
+  set means {}
+  dict for {corner figures} [level_insertion $slices] {
+    dict set means $corner [lindex [dict get $figures top] 1]
+  }
+  return $means
+}
+
+# SRAM clock lead over the top's mean register arrival, by corner
+proc sram_early {inst means} {
+  set early {}
+  dict for {corner arrival} [clock_arrivals [iterm_pin [$inst findITerm clk]]] {
+    dict set early $corner [expr {[dict get $means $corner] - $arrival}]
+  }
+  return $early
+}
+
+# How far a clock lands outside the early window at each corner, with a
+# small pull towards its middle
+proc window_cost {early_by_corner low high} {
+  set cost 0.0
+  dict for {corner early} $early_by_corner {
+    set cost [expr {$cost + max(0.0, $low - $early, $early - $high) + 0.01 * abs($early - ($low + $high) / 2.0)}]
+  }
+  return $cost
+}
+
+# Move a buffer's input onto a tree net
+proc feed {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+}
+
+# Hang each SRAM on the register tree, 40 to 60 ps early
+# The macros' inputs need 50 ps of hold at every corner and the read path
+# has room, so each SRAM gets a clock buffer of its own on the ungated tree
+# net that puts it in the window at both corners. The buffer stands at the
+# SRAM's clock pin rather than at the tree, which leaves more lead at the
+# fast corner. The nets predicted best are each tried and measured.
+set low $::env(TOP_SRAM_EARLY_MIN_PS)
+set high $::env(TOP_SRAM_EARLY_MAX_PS)
+# Candidates are the pad chains ahead of the flip-flop taps, which step
+# the arrival by one pad at a time, and the ungated nets below them. Only
+# taps within reach of the SRAM are tried, since a long wire from a far
+# tap costs more than the pads save.
+proc sram_candidates {taps tap_x sram_x reach} {
+  set candidates {}
+  dict for {name tap} $taps {
+    if {![string match flops_* $name] || abs([dict get $tap_x $name] - $sram_x) > $reach} {
+      continue
+    }
+    set net [[$tap findITerm A] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match clk_pad_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend candidates [list $net $driver]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set output [$tap findITerm Y]
+    lappend candidates [list [$output getNet] $output]
+    set candidates [concat $candidates [ungated_tree_nets [$output getNet]]]
+  }
+  return $candidates
+}
+set reach [expr {$::env(TOP_SRAM_REACH_UM) * $dbu}]
+set index 0
+set sram_buffers {}
+foreach inst $srams {
+  set output [clock_net sram_clk_$index]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set candidates [sram_candidates $taps $tap_x $x $reach]
+  set buffer [add_buffer sram_clkbuf_$index $::env(TOP_SRAM_CLOCK_BUFFER) $x $y [lindex $candidates 0 0] $output]
+  [$inst findITerm clk] connect $output
+  lappend sram_buffers $buffer
+  incr index
+}
+foreach buffer $sram_buffers inst $srams {
+  set candidates [sram_candidates $taps $tap_x [lindex [$inst getLocation] 0] $reach]
+  feed $buffer [lindex [lindex $candidates 0] 0]
+  estimate_parasitics -placement
+  set means [top_means $slices]
+  set current [sram_early $inst $means]
+  set driver [clock_arrivals [iterm_pin [lindex [lindex $candidates 0] 1]]]
+
+  # predict with the present buffer delay
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net output
+    set arrivals [clock_arrivals [iterm_pin $output]]
+    set predicted {}
+    dict for {corner early} $current {
+      dict set predicted $corner [expr {$early - ([dict get $arrivals $corner] - [dict get $driver $corner])}]
+    }
+    lappend ranked [list [window_cost $predicted $low $high] $net]
+  }
+
+  # try the best few
+  set best ""
+  foreach pick [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(TOP_SRAM_TRIES) - 1}]] {
+    set net [lindex $pick 1]
+    feed $buffer $net
+    estimate_parasitics -placement
+    set early [sram_early $inst $means]
+    set cost [window_cost $early $low $high]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $early]
+    }
+  }
+  lassign $best cost net early
+  feed $buffer $net
+  set line "cts: [$inst getName] from [$net getName], early by"
+  dict for {corner time} $early {
+    append line [format " %.1f ps at %s" $time $corner]
+  }
+  puts $line
+}
+
+# Read the constraints again with the tree built, so that the port delays
+# count from the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: before repair, setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+write_db $::env(DESIGN_DIR)/7_1_tree.odb
+
+# count the instances before repair
+set before [llength [$block getInsts]]
+
+# Repair at both corners
+# Hold is repaired with the scan enable and test mode free, so the shift
+# paths between neighbouring chain flops get their buffers too.
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+read_constraints $::env(SDC_FILES)
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+estimate_parasitics -placement
+
+# report
+set report [open $::env(DESIGN_DIR)/reports/7_cts.txt w]
+report_levels "cts" $slices $report
+report_levels "cts" $slices
+set means [top_means $slices]
+foreach inst $srams {
+  set line "cts: [$inst getName] clock early by"
+  dict for {corner time} [sram_early $inst $means] {
+    append line [format " %.1f ps at %s" $time $corner]
+  }
+  puts $report $line
+  puts $line
+}
+set summary [list \
+  "setup_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]" \
+  "tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]" \
+  "hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]" \
+  "trunk_buffers [llength $trunk_nets]" \
+  "taps [dict size $taps]" \
+  "pad_buffers $pads" \
+  "instances_added [expr {[llength [$block getInsts]] - $before}]"]
+foreach line $summary {
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
+sta::redirect_file_begin $::env(DESIGN_DIR)/reports/7_cts_paths.txt
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+sta::redirect_file_end
+
+write_db $::env(DESIGN_DIR)/7_cts.odb

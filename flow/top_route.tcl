@@ -1,0 +1,72 @@
+# Top global routing and repair
+
+source flow/top_libs.tcl
+source flow/read_sdc.tcl
+source flow/top_common.tcl
+read_db $::env(DESIGN_DIR)/7_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(DESIGN_DIR)/reports
+
+# signal and clock layers, track derating
+set top_layer $::env(TOP_MAX_LAYER)
+set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$top_layer \
+  -clock $::env(TOP_CLOCK_MIN_LAYER)-$top_layer
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_MIN_LAYER)-$top_layer $::env(TOP_LAYER_ADJUSTMENT)
+
+# Global routing overflow, from the router's summary line
+proc overflow {log} {
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> count]} {
+    error "route: no overflow figure in the global router's log"
+  }
+  return $count
+}
+
+proc slack_line {stage} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  return [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $stage $setup $tns $hold]
+}
+
+# global route
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $reports/8_congestion.rpt
+set count [overflow [utl::teeStringEnd]]
+if {$count != 0} {
+  write_db $::env(DESIGN_DIR)/8_1_grt_failed.odb
+  error "route: global route overflow $count"
+}
+estimate_parasitics -global_routing
+set before [slack_line "route: global route"]
+puts $before
+
+# Repair against the global routes, then route the moved cells again.
+# Hold is repaired with the scan enable and test mode free, as after the tree.
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+set after [slack_line "route: repaired"]
+puts $after
+
+global_connect
+write_db $::env(DESIGN_DIR)/8_1_grt.odb
+set handle [open $reports/8_1_grt.txt w]
+puts $handle $before
+puts $handle $after
+close $handle

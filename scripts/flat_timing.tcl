@@ -1,0 +1,204 @@
+# Flat timing across both levels
+
+# Stop with a non-zero status on any error, so that a missing file or a
+# failed read is never taken for a pass.
+proc fail {message} {
+  puts "flat: FAIL $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "can't read $path"
+  }
+  return $path
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set insertion_limit $::env(FLAT_INSERTION_LIMIT_PS)
+set skew_limit $::env(FLAT_SKEW_LIMIT_PS)
+puts "flat: $mode at $corner"
+
+if {[catch {
+  # Read one corner
+  foreach lib $::env(FLAT_LIBS) {
+    read_liberty [need $lib]
+  }
+
+  # Read both levels and link the top
+  # The same slice netlist serves all four instances.
+  read_verilog [need $::env(FLAT_SLICE_NETLIST)]
+  read_verilog [need $::env(FLAT_TOP_NETLIST)]
+  link_design encap_table
+  set slices {}
+  foreach cell [get_cells -filter "ref_name == encap_slice" *] {
+    lappend slices [get_full_name $cell]
+  }
+  set slices [lsort $slices]
+  if {[llength $slices] != 4} {
+    fail "expected four slice instances, found [llength $slices]"
+  }
+  puts "flat: linked encap_table with [llength [get_cells -hierarchical *]] instances"
+
+  # Read the parasitics of each level
+  read_spef [need $::env(FLAT_TOP_SPEF)]
+  foreach slice $slices {
+    read_spef -path $slice [need $::env(FLAT_SLICE_SPEF)]
+  }
+  puts "flat: parasitics from $::env(FLAT_TOP_SPEF) and $::env(FLAT_SLICE_SPEF)"
+
+  # Read the mode's constraints with the tree built
+  set ::clock_tree_built 1
+  foreach sdc $::env(FLAT_SDC) {
+    read_sdc [need $sdc]
+  }
+  set_propagated_clock [all_clocks]
+} message]} {
+  fail "can't run: $message"
+}
+
+set misses {}
+set handle [open $report w]
+proc record {handle line} {
+  puts $handle $line
+  puts "flat: $line"
+}
+
+if {[catch {
+
+# Every loaded net must be annotated, or the figures rest on no wire.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> count] && $count > 0} {
+  lappend misses "$count unannotated drivers"
+}
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count] && $count > 0} {
+  lappend misses "$count partially unannotated drivers"
+}
+
+# Worst slack of the whole design
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+record $handle [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $tns $hold]
+if {$setup < 0} {
+  lappend misses [format "setup %.1f ps" $setup]
+}
+if {$hold < 0} {
+  lappend misses [format "hold %.1f ps" $hold]
+}
+
+# Worst slack through the slice boundary, by interface
+foreach {group pattern} {
+  bcast {bcast_*}
+  inflight {inflight_*}
+  mbist {mbist_*}
+  resolve {resolve_*}
+  fetch {fetch_*}
+  control {rst_n resolve_enable init_done}
+} {
+  set pins {}
+  foreach slice $slices {
+    foreach name $pattern {
+      set pins [concat $pins [get_pins -quiet $slice/$name]]
+    }
+  }
+  if {![llength $pins]} {
+    lappend misses "no slice pin matches $group"
+    continue
+  }
+  set line [format "%s %s boundary %-8s" $mode $corner $group]
+  foreach side {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+      set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+      append line [format " %s %.1f ps (%s to %s)" [expr {$side eq "max" ? "setup" : "hold"}] $slack $start $end]
+    } else {
+      append line [format " %s none" [expr {$side eq "max" ? "setup" : "hold"}]]
+    }
+  }
+  record $handle $line
+}
+
+# Clock insertion from the clk port to every flip-flop of both levels
+# Clock gates and SRAMs are left out. The SRAMs are clocked early on
+# purpose, and a gate is no register.
+proc latest_rise {pin} {
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+sta::worst_slack_cmd max
+set top_times {}
+set slice_times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [$pin instance]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master] || [string match fakeram* $master]} {
+    continue
+  }
+  set time [latest_rise $pin]
+  if {$time eq ""} {
+    continue
+  }
+  if {[string match u_slice* [get_full_name $cell]]} {
+    lappend slice_times $time
+  } else {
+    lappend top_times $time
+  }
+}
+set all_times [concat $top_times $slice_times]
+if {![llength $top_times] || ![llength $slice_times]} {
+  fail "no register clock pins on clk at one of the levels"
+}
+foreach {name times} [list top $top_times slices $slice_times both $all_times] {
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  record $handle [format "%s %s clock %-6s insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps over %d flops" \
+    $mode $corner $name $low $mean $high [expr {$high - $low}] [llength $times]]
+}
+set insertion [tcl::mathfunc::max {*}$all_times]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
+if {$insertion > $insertion_limit} {
+  lappend misses [format "insertion %.1f ps above %s" $insertion $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend misses [format "skew %.1f ps above %s" $skew $skew_limit]
+}
+
+# worst paths for the record
+sta::redirect_file_begin [file rootname $report]_paths.txt
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+sta::redirect_file_end
+} message]} {
+  close $handle
+  fail "can't run: $message"
+}
+
+if {[llength $misses]} {
+  record $handle "$mode $corner MISS [join $misses {, }]"
+  close $handle
+  exit 1
+}
+record $handle "$mode $corner PASS"
+close $handle
+exit 0
