@@ -195,13 +195,13 @@ $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/9_final.stamp
 # GDS from the final DEF and the kit's cell layouts
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/slice_gds.py
 	@echo "slice: GDS"
-	@GDS_TOP=$(SLICE_TOP) GDS_DEF=$(SLICE_DIR)/6_final.def GDS_OUT=$@.tmp \
+	@GDS_TOP=$(SLICE_TOP) GDS_DEF=$(SLICE_DIR)/6_final.def GDS_OUT=$(@:.gds=.tmp.gds) \
 	  GDS_TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  GDS_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))" \
 	  GDS_CELLS="$(KIT_CELL_GDS)" GDS_ALLOW_EMPTY='fakeram.*' \
 	  klayout -zz -r flow/slice_gds.py > $(SLICE_DIR)/logs/9_gds.log 2>&1 || { tail $(SLICE_DIR)/logs/9_gds.log; exit 1; }
 	@grep '^gds:' $(SLICE_DIR)/logs/9_gds.log | grep -v merged
-	@mv $@.tmp $@
+	@mv $(@:.gds=.tmp.gds) $@
 
 # 10 abstract and timing views for the top, one corner a session
 SLICE_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc

@@ -19,12 +19,14 @@ slice_cts_1                 clock      +28.0     0          -0.8    --        --
 slice_route_1, run 1        global     -80.2     -1,030     -1.5    0         --    --
 slice_route_1, run 2        detailed   -27.6     --         +5.0    0         1     2,906.9
 slice_route_1, run 3        detailed   -5.3      -8.0       +2.4    0         0     --
+slice_signoff_1             sign-off   +2.6      0          -14.0   0         0     2,991
 top_cts_1                   clock      -239.5    -2,212.5   -8.5    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
-Route runs 1 and 3 give the repaired slack on global routes, and run 2 the
-sign-off command's figures on its extraction, with hold at FF.
+Route runs 1 and 3 give the repaired slack on global routes, and run 2 and
+slice_signoff_1 the sign-off command's figures on its extraction, with hold
+at FF.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

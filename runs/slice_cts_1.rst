@@ -12,19 +12,21 @@ with the 5% derates, over the 3,683 register clock pins, SRAMs left out.
 Tree
 ----
 
-The tree builder found 21 clock gates, two of them with over 1,000 sinks,
-and 103 ungated registers. Each gated net gets a tree of its own below its
+The tree builder found 23 clock gates, two of them with over 1,000 sinks,
+and 97 ungated registers. Each gated net gets a tree of its own below its
 ``ICGx1``, and the ungated registers are balanced against them with a chain
-of eight ``BUFx12`` delay buffers, about 200 ps at SS::
+of ``BUFx12`` delay buffers (eight in the trials below, about 200 ps at
+SS)::
 
-   [INFO CTS-0011]  Clock net "clk" for macros has 21 sinks.
-   [INFO CTS-0011]  Clock net "clk_regs" for registers has 103 sinks.
-   [INFO CTS-0010]  Clock net "_12462_" has 1031 sinks.
+   [INFO CTS-0011]  Clock net "clk" for macros has 23 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 97 sinks.
+   [INFO CTS-0010]  Clock net "_08534_" has 1032 sinks.
 
 A typical gated path at SS is 47 ps at the port (the ``BUFx2`` driving cell
 into 13.8 fF of port wire), three buffers to the gate, 35 ps through the gate
-and four buffers below it. Automatic clustering gave the lowest skew of the
-settings tried:
+and four buffers below it. Explicit clustering gained little over the
+automatic choice, which the flow keeps and which picked at most 16 sinks
+within 30 um on the final netlist:
 
 ==========================================  =========  =========  =========
 clustering                                  mean, SS   skew, SS   skew, FF
@@ -101,6 +103,12 @@ the hold endpoints are scan inputs, where a chain joins flops of different
 gated trees. Banks 4 to 7 lead by only 29 to 33 ps at FF, below the
 window, and their inputs still met hold without buffers.
 
-Not checked here: the SRAM leads and skew with routed parasitics, clock
-slew at the typical corner, and insertion across both levels, which needs
-the top's tree.
+On the extracted slice the sign-off run measured 151.4 ps of clock slew at
+TT on the ungated register tree, whose leaves each drive a few registers
+spread over up to 77 um, and 14 hold misses of up to 14.0 ps at FF into
+banks 6 and 7 (see the sign-off record). Both call for another pass of this
+stage: a wire length limit on the register tree's leaves, and a lead of
+40 ps at FF for the east banks.
+
+Not checked here: insertion across both levels, which needs the top's
+tree.
