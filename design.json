@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_slice2.g_bank[5].u_sram.u_ram +fault_macro=25",
+      "+test=mbist_fault +sram_fault=u_slice2.*g_bank[5].u_sram.u_ram +fault_macro=25",
       "+test=mbist_fault +sram_fault=u_ram +fault_mask=ffffffffffff",
       "+test=r1_epochs",
       "+test=r2_r3",

@@ -200,8 +200,11 @@ TOP_SRAM_EARLY_MAX_PS = 60
 TOP_SRAM_TRIES = 4
 TOP_SRAM_REACH_UM = 100
 TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-TOP_SETUP_MARGIN_PS = 0
-TOP_HOLD_MARGIN_PS = 5
+# Margins over the first whole run's misses on the extracted wires: setup
+# -42 ps into the slices' broadcast inputs and hold -9 ps at FF.
+TOP_SETUP_MARGIN_PS = 20
+TOP_HOLD_MARGIN_PS = 15
+TOP_SLEW_MARGIN_PERCENT = 25
 TOP_HOLD_BUFFER_PERCENT = 60
 TOP_LAYER_ADJUSTMENT = 0.25
 TOP_ROUTE_SETUP_GATE_PS = 40
@@ -221,7 +224,7 @@ top_back_env = $(top_env) \
   TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) \
   TOP_CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
   TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
-  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+  TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_SLEW_MARGIN_PERCENT=$(TOP_SLEW_MARGIN_PERCENT)
 
 # 7 clock trunk and tree, SRAM clocks on the register tree, repair at both corners
 $(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/5_place.odb FORCE
@@ -238,7 +241,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 
 # 8 global route and repair, then decap and detailed route
 $(TOP_DIR)/8_1_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
-	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_SLEW_MARGIN_PERCENT) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/8_1_grt.odb: $(TOP_DIR)/8_1_grt.stamp
 	$(top_back_env) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \

@@ -183,8 +183,10 @@ clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_
   -sink_clustering_enable -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
 
-# Give the trunk double width and spacing
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Give the trunk double width and spacing on M6 and M7
+# A double-width M5 segment left three rect-only markers that the router
+# could not clear, so M5 keeps the default rule.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -247,7 +249,9 @@ proc add_pad {name buffer {master ""}} {
   while {[[ord::get_db_block] findInst clk_pad_${name}_$count] ne "NULL"} {
     incr count
   }
-  set padded [clock_net clk_pad_${name}_$count]
+  # The net's name differs from the buffer's, since a Verilog netlist
+  # cannot name a wire and a cell alike.
+  set padded [clock_net clk_padnet_${name}_$count]
   $input disconnect
   $input connect $padded
   lassign [$buffer getLocation] x y

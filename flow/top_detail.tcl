@@ -73,11 +73,14 @@ puts "route: $kept decap cells kept in the north strip, $removed taken out"
 # a half-period budget in the core-speed modes that the slices' chain
 # ends at the east cannot meet.
 proc internal_setup {} {
-  set paths [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1]
-  if {![llength $paths]} {
-    return 0.0
+  set worst ""
+  foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [get_property [lindex $paths 0] slack]
+  return [expr {$worst eq "" ? 0.0 : $worst}]
 }
 set setup [internal_setup]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

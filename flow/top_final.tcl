@@ -20,8 +20,14 @@ write_def $::env(DESIGN_DIR)/6_final.def
 write_verilog $::env(DESIGN_DIR)/6_final.v
 
 # extract and time both corners on the extracted wires
+# The extraction is written out and read back for each corner: with two
+# corners defined, the wires extracted in the session were not seen by the
+# timer, which then gave the slice pins 221 ps where the SPEF gives 566.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(DESIGN_DIR)/6_final.spef
+read_spef -corner slow $::env(DESIGN_DIR)/6_final.spef
+read_spef -corner fast $::env(DESIGN_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]

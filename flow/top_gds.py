@@ -58,5 +58,8 @@ for cell in merged.each_cell():
 
 if errors:
     sys.exit(f"gds: {errors} cells without layout")
-merged.write(os.environ["GDS_OUT"])
+# The output is written under a temporary name, so the format is given.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+merged.write(os.environ["GDS_OUT"], save_options)
 print(f"gds: wrote {os.environ['GDS_OUT']}")

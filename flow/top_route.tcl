@@ -49,7 +49,9 @@ puts $before
 
 # Repair against the global routes, then route the moved cells again.
 # Hold is repaired with the scan enable and test mode free, as after the tree.
-repair_design
+# A slew margin, as in the slice, since the first whole run found 42 pins
+# over 320 ps at SS on the extracted wires with none over it here.
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PERCENT)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \

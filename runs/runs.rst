@@ -21,12 +21,19 @@ slice_route_1, run 2        detailed   -27.6     --         +5.0    0         1 
 slice_route_1, run 3        detailed   -5.3      -8.0       +2.4    0         0     --
 slice_signoff_1             sign-off   +2.6      0          -14.0   0         0     2,991
 top_cts_1                   clock      -239.5    -2,212.5   -8.5    --        --    --
+top_route_1, run 1          detailed   --        --         --      0         3     --
+top_signoff_1               sign-off   -201.5    --         -9.0    0         7     2,175.6
+top_route_1, run 2          detailed   -200.9    -1,135.4   +1.4    0         0     --
+flat_timing_1               flat       -257.5    -4,019.8   -16.5   --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
 Route runs 1 and 3 give the repaired slack on global routes, and run 2 and
 slice_signoff_1 the sign-off command's figures on its extraction, with hold
-at FF.
+at FF. The top's route run 2 row is its final stage on its own extraction,
+hold at FF; top_signoff_1 is the sign-off command on route run 1 (DRC
+counts the router's and the deck's markers); flat_timing_1 is both levels
+linked on route run 1, with 1,181 drivers unannotated.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

@@ -112,14 +112,19 @@ foreach {group pattern} {
   }
   set line [format "%s %s boundary %-8s" $mode $corner $group]
   foreach side {max min} {
-    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
-    if {[llength $paths]} {
-      set slack [get_property [lindex $paths 0] slack]
-      set start [get_full_name [get_property [lindex $paths 0] startpoint]]
-      set end [get_full_name [get_property [lindex $paths 0] endpoint]]
-      append line [format " %s %.1f ps (%s to %s)" [expr {$side eq "max" ? "setup" : "hold"}] $slack $start $end]
+    set worst ""
+    foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$worst ne ""} {
+      set start [get_full_name [get_property $worst startpoint]]
+      set end [get_full_name [get_property $worst endpoint]]
+      append line [format " %s %.1f ps (%s to %s)" $check [get_property $worst slack] $start $end]
     } else {
-      append line [format " %s none" [expr {$side eq "max" ? "setup" : "hold"}]]
+      append line " $check none"
     }
   }
   record $handle $line

@@ -23,16 +23,35 @@ module fakeram_32x46 (
   logic [BITS-1:0] mem [WORD_DEPTH];
   logic stuck;
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0) begin
+  // True when the pieces of the pattern between '*' appear in the text in
+  // order. A gate-level netlist names an instance inside a slice
+  // differently from the RTL (u_g_bank[5] for g_bank[5]), so a pattern
+  // such as u_slice2.*g_bank[5].u_sram.u_ram finds the macro in both.
+  function automatic bit contains(string text, string pattern);
+    int from;
+    int start;
+    string part;
+    if (pattern.len() == 0) begin
       return 1'b0;
     end
-    for (int index = 0; index + part.len() <= text.len(); index++) begin
-      if (text.substr(index, index + part.len() - 1) == part) begin
-        return 1'b1;
+    from = 0;
+    start = 0;
+    for (int cut = 0; cut <= pattern.len(); cut++) begin
+      if (cut == pattern.len() || pattern[cut] == "*") begin
+        if (cut > start) begin
+          part = pattern.substr(start, cut - 1);
+          while (from + part.len() <= text.len() && text.substr(from, from + part.len() - 1) != part) begin
+            from++;
+          end
+          if (from + part.len() > text.len()) begin
+            return 1'b0;
+          end
+          from += part.len();
+        end
+        start = cut + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   // start unknown, and pick up the stuck-bit fault for this instance
