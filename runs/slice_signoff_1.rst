@@ -69,6 +69,21 @@ fault-injection run. On both netlists the injected fault is not seen::
    ERROR cycle 14418: fail bits 0x000000000000, PASS 1, expected 0x000002000000
    ERROR cycle 14462: MBIST_STATUS after a failing test read 0x00000006, expected 0x00000002 under mask 0x00000007
 
+Gate-level fault run
+--------------------
+
+The netlist names the macro ``u_g_bank[5].u_sram.u_ram`` where the RTL has
+``g_bank[5].u_sram.u_ram``, so the plain substring matched nothing. The SRAM
+models now take ``*`` in the pattern, and the run passes
+``+sram_fault=u_slice2.*g_bank[5].u_sram.u_ram``. A gatesim-only run on the
+same databases (``--only gatesim``, build/signoff/slice_gatesim_2) then
+passed on both netlists::
+
+   FAIL  gatesim      24 of 25 items passed, 458 s
+           fail pending/*: nothing fails under the pending row encap_slice:gatesim: remove the row
+
+The row was removed.
+
 Timing ECO
 ----------
 
