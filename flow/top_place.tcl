@@ -4,6 +4,22 @@ source flow/libs.tcl
 source flow/read_sdc.tcl
 source flow/top_common.tcl
 read_db $::env(DESIGN_DIR)/5_2_stitch.odb
+
+# Rename the nets that kept a port's name without the port
+# remove_buffers merges an output port's buffer into the driver's net and
+# gives it the port's name: the tie that held scan_out[9:8] low became the
+# net scan_out[8]. The stitch then moves the port to the chain's last flop,
+# and a netlist would still write the tie's net as the port bit, so that
+# the port had two drivers and the tie's loads read the chain.
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  set term [[ord::get_db_block] findBTerm $name]
+  if { $term ne "NULL" && [$term getNet] ne $net } {
+    set free_name "port_free_[regsub -all {[^A-Za-z0-9_]} $name _]"
+    $net rename $free_name
+    puts "place: net $name is not on its port, renamed $free_name"
+  }
+}
 read_constraints $::env(SDC_FILES)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)

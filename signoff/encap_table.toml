@@ -40,6 +40,42 @@ lef = "build/encap_slice/encap_slice.lef"
 gds = "build/encap_slice/6_final.gds"
 lib = { slow = "build/encap_slice/encap_slice_slow.lib", fast = "build/encap_slice/encap_slice_fast.lib", typical = "build/encap_slice/encap_slice_typical.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits are ignored (doc/interface.rst, register port). The port keeps all 16 bits as the specification gives it."
+
+# Crossings between clk, clk_reg and the asynchronous resets, all in
+# the register port (rtl/reg_port.sv) and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.synced", "u_reg_port.u_core_reset_sync.first", "u_reg_port.u_core_reset_sync.synced"]
+reason = "The core reset asserts asynchronously and is released through a two-flop reset synchronizer in clk, and through another in clk_reg for the register port's view of the core."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_port.u_reg_reset_sync.first", "u_reg_port.u_reg_reset_sync.synced"]
+reason = "The register port reset asserts asynchronously and is released through a two-flop reset synchronizer in clk_reg."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.core_ack", "u_vm_ctrl.core_up"]
+reason = "The request (clk_reg to clk), the acknowledge and the core's ready flag (clk to clk_reg) are single levels, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_word", "u_reg_port.hold_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_word", "u_reg_port.access_wdata"]
+reason = "The held transfer is loaded before the request rises and stays stable until the acknowledge falls; clk loads it only when the synchronized request is seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "The read data is held in clk while the acknowledge is high; clk_reg loads it only when the synchronized acknowledge is seen."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
