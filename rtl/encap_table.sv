@@ -544,8 +544,11 @@ module encap_table (
   end
 
   // Slice chains run west to east. The flow stitches the top's own chains 8 and 9.
-  assign chain[0] = scan_in[7:0];
-  assign scan_out[7:0] = chain[4];
+  // The through-slice chains pass only while scan_en is high, so in the
+  // functional and memory test modes their inputs and outputs stay low and
+  // carry no path across the die.
+  assign chain[0] = scan_in[7:0] & {8{scan_en}};
+  assign scan_out[7:0] = chain[4] & {8{scan_en}};
   assign scan_out[9:8] = 2'b00;
 
   // place the slices

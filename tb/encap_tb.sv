@@ -114,6 +114,14 @@ module encap_tb;
     end
   end
 
+  // The through-slice chain outputs stay low while scan_en is low
+  // (interface specification, clocks, resets and test).
+  always @(posedge pins.clk) begin
+    if (scan_out[7:0] !== 8'h00) begin
+      $error("scan_out[7:0] is %h with scan_en low", scan_out[7:0]);
+    end
+  end
+
   // run, engine and watchdog
   table_bench bench;
 
