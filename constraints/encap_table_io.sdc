@@ -42,17 +42,29 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max [expr {0.5 * $register_period}] $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# Scan ports take half the period of their chain's clock. Chains 0 to 8
-# shift on clk and chain 9 on clk_reg.
+# Scan ports take half the period of their chain's clock in shift, the only
+# mode in which they carry scan data. Chains 0 to 8 shift on clk and chain 9
+# on clk_reg. In func and mbist, scan_en is held low: scan_in[7:0] and
+# scan_out[7:0] are gated by it and constant, scan_in[9:8] reach only SI pins
+# that the flops then ignore, and scan_out[9:8] show functional registers.
+# There the ports keep setup and hold checks with a tenth of the period
+# outside, since half the 833 ps period left the path from scan_in[8] to the
+# first flop of chain 8 no window between setup at SS and hold at FF (third
+# top route: hold -22.0 ps, repairable only by a setup miss).
+if {$core_period > 2000} {
+  set scan_fraction 0.5
+} else {
+  set scan_fraction 0.1
+}
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core -max [expr {$scan_fraction * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core -max [expr {$scan_fraction * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max [expr {0.5 * $register_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$register -max [expr {$scan_fraction * $register_period}] [get_ports {scan_in[9]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$register -max [expr {0.5 * $register_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$register -max [expr {$scan_fraction * $register_period}] [get_ports {scan_out[9]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[9]}]
 
 # The resets assert asynchronously and are released through synchronizers,

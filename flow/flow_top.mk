@@ -204,7 +204,9 @@ TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # -42 ps into the slices' broadcast inputs and hold -9 ps at FF.
 TOP_SETUP_MARGIN_PS = 20
 TOP_HOLD_MARGIN_PS = 15
-TOP_SLEW_MARGIN_PERCENT = 25
+# The second run's sign-off, with a margin of 25%, still found 21 pins over
+# 320 ps at SS on the extracted wires, up to 370 ps: 16% past the limit.
+TOP_SLEW_MARGIN_PERCENT = 40
 TOP_HOLD_BUFFER_PERCENT = 60
 TOP_LAYER_ADJUSTMENT = 0.25
 TOP_ROUTE_SETUP_GATE_PS = 40

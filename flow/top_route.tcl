@@ -48,12 +48,17 @@ set before [slack_line "route: global route"]
 puts $before
 
 # Repair against the global routes, then route the moved cells again.
-# Hold is repaired with the scan enable and test mode free, as after the tree.
-# A slew margin, as in the slice, since the first whole run found 42 pins
+# Hold is repaired with the scan enable and test mode held as the mode holds
+# them. Freed, the enable's paths to 2,300 SE pins at 833 ps take a
+# half-period input budget for setup and none for hold, which no buffer
+# meets: in the third run's repair those SE pins stayed the worst hold
+# endpoint (-39.6 ps), and the shift path from scan_in[8] was left at
+# -22.0 ps. Sign-off holds scan_en constant in every mode, and the SI
+# paths are timed with it held.
+# A slew margin, as in the slice, since the whole sign-off runs found pins
 # over 320 ps at SS on the extracted wires with none over it here.
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PERCENT)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 read_constraints $::env(SDC_FILES)

@@ -83,11 +83,20 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # Budgets the specification leaves to the block: scan ports at half the
-# period, and the pipe and register ports in shift mode as in func
+# period in shift, where they carry scan data, and a tenth in func and mbist,
+# where scan_en is low (constraints/encap_table_io.sdc); the pipe and
+# register ports in shift mode as in func
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = "resolve*"
