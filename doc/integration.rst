@@ -17,7 +17,7 @@ view                                 file
 top netlist, layout, GDS             ``build/encap_table/6_final.{v,odb,def,gds}``
 slice netlist, layout, GDS           ``build/encap_slice/6_final.{v,odb,def,gds}``
 slice abstract                       ``build/encap_slice/encap_slice.lef``
-slice timing views, one a corner     ``build/encap_slice/encap_slice_{ss,tt,ff}.lib``
+slice timing views, one a corner     ``build/encap_slice/encap_slice_{slow,typical,fast}.lib``
 parasitics, each level and corner    the sign-off run's ``parasitics/`` folder
 constraints, each level and mode     ``constraints/<level>_<mode>.sdc`` with
                                      ``<level>_drive.sdc`` and ``<level>_io.sdc``
@@ -52,7 +52,13 @@ port group      input, max   output, max  clock
 resolve0..3     375 ps       333 ps       clk
 fetch0..3       333 ps       415 ps       clk
 reg_*           2 ns         2 ns         clk_reg
+scan_*, shift   2.5 ns       2.5 ns       clk (chain 9: clk_reg), 5 ns
+scan_*, func    83 ps        83 ps        clk (chain 9: clk_reg 400 ps)
 =============== ============ ============ ====================================
+
+The scan ports carry scan data only in shift, where they take half the
+5 ns period. In ``func`` and ``mbist``, where ``scan_en`` is low, they keep
+setup and hold checks with a tenth of the period outside.
 
 The slice's own budgets are the top's less the top's port buffer and wire,
 45 ps, so a slice input may arrive 45 ps later and a slice output must
@@ -71,15 +77,19 @@ its input inverted when ``n`` is odd.
 =========== ======== ======================================== ============ ============
 chain       clock    path                                     flip-flops   pins
 =========== ======== ======================================== ============ ============
-0 to 7      clk      chain ``c`` of slices 0, 1, 2 and 3      4 x 460      scan_in[c]
-8           clk      top registers on the core clock          2,244        scan_in[8]
+0 to 7      clk      chain ``c`` of slices 0, 1, 2 and 3      4 x 460-461  scan_in[c]
+8           clk      top registers on the core clock          2,291        scan_in[8]
 9           clk_reg  register port registers                  87           scan_in[9]
 =========== ======== ======================================== ============ ============
 
-Chain ``c`` leaves on ``scan_out[c]``.
+Chain ``c`` leaves on ``scan_out[c]``. Slice chains 0, 1, 3, 4 and 6 hold 460
+flip-flops a slice, chains 2, 5 and 7 hold 461. The top passes ``scan_in[7:0]``
+and ``scan_out[7:0]`` through an AND with ``scan_en``, so chains 0 to 7 shift
+only while ``scan_en`` is high and their outputs are low otherwise; chains 8
+and 9 connect straight to their pins.
 
-The counts are from the placed databases of ``make place`` at this commit.
-The order of each chain is written by the scan stage to
+The counts are from the scan stage of the rebuilt slice and of the top's
+fourth routing run. The order of each chain is written by the scan stage to
 ``build/<level>/reports/scan_chains.txt``.
 
 MBIST pin map
