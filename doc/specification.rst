@@ -691,7 +691,13 @@ port       input delay      output delay
 resolve    375 ps           333 ps
 fetch      333 ps           415 ps
 register   50% of 4 ns      50% of 4 ns
+scan       50% in shift,    50% in shift,
+           10% otherwise    10% otherwise
 ========== ================ =================
+
+The scan ports carry scan data only in the shift mode at 5 ns. In the core
+speed modes ``scan_en`` is low, ``scan_in[7:0]`` and ``scan_out[7:0]`` are
+gated by it, and the ports keep their checks with a tenth of the period.
 
 Power
 -----
