@@ -334,8 +334,18 @@ flat_fail_limit: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	  echo "flat_timing_fails: passed with a 100 ps insertion limit"; exit 1; fi
 	@grep "MISS.*insertion" $(FLAT_DIR)/fails/cut_limit.log
 
-flat_timing_fails: flat_fail_spef flat_fail_limit
-	@echo "flat_timing_fails: failed as expected on both inputs"
+# A slice SPEF cut before its first net leaves the slices' loaded drivers
+# without parasitics.
+flat_fail_annotation: FLAT_SLICE_SPEF = $(FLAT_DIR)/fails/header_only.spef
+flat_fail_annotation: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(FLAT_DIR)/fails
+	awk '/^\*D_NET/ {exit} {print}' $(SLICE_DIR)/6_final.spef > $(FLAT_SLICE_SPEF)
+	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/header_only.txt) ); then \
+	  echo "flat_timing_fails: passed with a slice SPEF that holds no net"; exit 1; fi
+	@grep "MISS.*loaded drivers without parasitics" $(FLAT_DIR)/fails/header_only.log
+
+flat_timing_fails: flat_fail_spef flat_fail_limit flat_fail_annotation
+	@echo "flat_timing_fails: failed as expected on all three inputs"
 
 slice_views: $(SLICE_LEF)
 top_synth: $(TOP_DIR)/1_synth.v
@@ -351,4 +361,4 @@ top_route_image: runs/encap_table_route.png
 place: top_place
 
 .PHONY: slice_views top_synth top_floorplan top_pdn top_scan top_place top_image
-.PHONY: top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit
+.PHONY: top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation

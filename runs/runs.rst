@@ -25,6 +25,11 @@ top_route_1, run 1          detailed   --        --         --      0         3 
 top_signoff_1               sign-off   -201.5    --         -9.0    0         7     2,175.6
 top_route_1, run 2          detailed   -200.9    -1,135.4   +1.4    0         0     --
 flat_timing_1               flat       -257.5    -4,019.8   -16.5   --        --    --
+top_place_4                 placement  +3.1      0          +11.6   --        --    --
+slice_signoff_2             sign-off   +2.6      0          -14.0   0         0     2,991
+top_route_2, run 3          global     -30.1     -261.7     -22.0   0         --    --
+top_route_2, run 4          detailed   -30.7     -87.9      -11.7   0         0     --
+top_signoff_2               sign-off   -31.3     -90.3      -11.7   0         0     2,274.8
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -33,7 +38,12 @@ slice_signoff_1 the sign-off command's figures on its extraction, with hold
 at FF. The top's route run 2 row is its final stage on its own extraction,
 hold at FF; top_signoff_1 is the sign-off command on route run 1 (DRC
 counts the router's and the deck's markers); flat_timing_1 is both levels
-linked on route run 1, with 1,181 drivers unannotated.
+linked on route run 1, with 1,181 drivers unannotated. top_place_4 is
+placed with ideal clocks against the placed slice's views. Route run 3
+stopped at the gate before detailed routing, with its figures after repair
+at global route; route run 4 is its final stage. slice_signoff_2 and
+top_signoff_2 are whole sign-off runs on the rebuilt slice and on route
+run 4 (hold at its worst corner).
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

@@ -69,14 +69,52 @@ proc record {handle line} {
 if {[catch {
 
 # Every loaded net must be annotated, or the figures rest on no wire.
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> count] && $count > 0} {
-  lappend misses "$count unannotated drivers"
+# A driver with no load, such as a clock tree's dummy load cell or an
+# unread input, has no net in the parasitics and is only counted.
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs]}]
 }
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> count] && $count > 0} {
-  lappend misses "$count partially unannotated drivers"
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set loaded 0
+set idle 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $section eq ""} {
+    continue
+  }
+  if {$section eq "partial" || [load_count $name] > 0} {
+    incr loaded
+    if {$loaded <= 5} {
+      puts "flat: no parasitics on the loaded driver $name"
+    }
+  } else {
+    incr idle
+  }
+}
+if {$section eq ""} {
+  lappend misses "no parasitic annotation report"
+}
+puts "flat: $idle drivers without a load have no parasitics"
+if {$loaded > 0} {
+  lappend misses "$loaded loaded drivers without parasitics"
 }
 
 # Worst slack of the whole design
