@@ -334,15 +334,15 @@ flat_fail_limit: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	  echo "flat_timing_fails: passed with a 100 ps insertion limit"; exit 1; fi
 	@grep "MISS.*insertion" $(FLAT_DIR)/fails/cut_limit.log
 
-# A slice SPEF cut before its first net leaves the slices' loaded drivers
-# without parasitics.
-flat_fail_annotation: FLAT_SLICE_SPEF = $(FLAT_DIR)/fails/header_only.spef
+# A slice SPEF cut after its first 100 nets leaves the slices' other
+# loaded drivers without parasitics.
+flat_fail_annotation: FLAT_SLICE_SPEF = $(FLAT_DIR)/fails/first_nets.spef
 flat_fail_annotation: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	@mkdir -p $(FLAT_DIR)/fails
-	awk '/^\*D_NET/ {exit} {print}' $(SLICE_DIR)/6_final.spef > $(FLAT_SLICE_SPEF)
-	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/header_only.txt) ); then \
-	  echo "flat_timing_fails: passed with a slice SPEF that holds no net"; exit 1; fi
-	@grep "MISS.*loaded drivers without parasitics" $(FLAT_DIR)/fails/header_only.log
+	awk '/^\*D_NET/ && ++nets > 100 {exit} {print}' $(SLICE_DIR)/6_final.spef > $(FLAT_SLICE_SPEF)
+	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/first_nets.txt) ); then \
+	  echo "flat_timing_fails: passed with a slice SPEF of 100 nets"; exit 1; fi
+	@grep "MISS.*loaded drivers without parasitics" $(FLAT_DIR)/fails/first_nets.log
 
 flat_timing_fails: flat_fail_spef flat_fail_limit flat_fail_annotation
 	@echo "flat_timing_fails: failed as expected on all three inputs"
