@@ -514,8 +514,7 @@ set before [llength [$block getInsts]]
 # Hold is repaired with the scan enable and test mode free, so the shift
 # paths between neighbouring chain flops get their buffers too.
 repair_design
-# No gate cloning: in the fourth route it cloned the clock gate _13278_,
-# whose copy then drove 38 clk_reg flops with no tree (335.9 ps clock slew).
+# No gate cloning, so that repair never copies a clock gate off the tree.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \

@@ -58,8 +58,7 @@ puts $before
 # A slew margin, as in the slice, since the whole sign-off runs found pins
 # over 320 ps at SS on the extracted wires with none over it here.
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PERCENT)
-# No gate cloning: in the fourth route it cloned the clock gate _13278_,
-# whose copy then drove 38 clk_reg flops with no tree (335.9 ps clock slew).
+# No gate cloning, so that repair never copies a clock gate off the tree.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)

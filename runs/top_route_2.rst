@@ -1,5 +1,5 @@
-Top routing, runs 3 and 4
-=========================
+Top routing, runs 3 to 5
+========================
 
 Both runs started from an empty build folder on the rebuilt slice
 (runs/slice_signoff_2.rst) with ``make top_final THREADS=8``. Against run 2
@@ -76,6 +76,23 @@ corner and reported (``reports/9_final.txt``):
 
 Slice 1's clock pin arrives 23 ps after the others at SS (569.9 ps against
 540.3 to 547.5 ps), which sets both levels' latest register. The whole
-sign-off run of this database is runs/top_signoff_2.rst; it found that
-setup repair had cloned two clock gates, and the repair now runs without
-gate cloning.
+sign-off run of this database is runs/top_signoff_2.rst.
+
+Run 5
+-----
+
+Run 5 repeated the top from the power grid with M8 and M9 at the 10.8 um
+pitch of M7, and with the setup repairs run with ``-skip_gate_cloning``.
+Placement, the tree and global route gave the same figures as run 4;
+detailed routing again ended with no violation, and the final stage gave
+setup -31.1 ps, hold -11.7 ps, and 948.6 ps of insertion with 106.7 ps of
+skew across both levels at SS.
+
+The two cloned clock gates are still there, so the repair was not their
+source. Reading the databases stage by stage, ``clone_1__13278_``,
+``clone_1__13279_`` and ``clone_1_clk_tap_gates_1`` first appear in
+``7_1_tree.odb``: the tree builder itself cloned the two ``u_reg_port``
+clock gates, built a tree below the clone of ``_06872_`` (38 sinks), and
+left the clone of ``_06873_`` with its 38 flops on one unbuffered net. The
+next fix belongs in ``flow/top_cts.tcl``: give every net behind a clock
+gate, clones included, a tree, or keep the builder from cloning gates.

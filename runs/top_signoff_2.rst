@@ -33,13 +33,15 @@ What is left
    fail drop/VSS: 4.6801 % (at most 2), 32.8 mV at u_slice1 (298.92, 55.323)
    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-- Setup repair at global route cloned two ``clk_reg`` clock gates
-  (``clone_1__13278_``, ``clone_1__13279_``). The clones sit on no tree: one
+- Two ``u_reg_port`` clock gates had been cloned (``clone_1__13278_``,
+  ``clone_1__13279_``); the clone of the second sits on no tree: it
   drives 38 flops with a 336 ps clock slew, which breaks the clock slew
   limit and the pulse width, and their ``SE`` pins hang on a long
   unbuffered branch of ``scan_en`` (509 ps). The late clock of that branch
-  also gives the one hold miss in ``u_reg_port``. The setup and hold
-  repairs now run with ``-skip_gate_cloning``.
+  also gives the one hold miss in ``u_reg_port``. The global-route log
+  reports one cloned instance, so the repairs were given
+  ``-skip_gate_cloning`` for run 5; run 5 showed that the tree builder had
+  made the clones (runs/top_route_2.rst), and the cause stays open.
 - The static drop is in the top's grid: the check's current file puts up
   to 9.5 mA on M8 segments over the slices, and with M8 and M9 at a
   21.6 um pitch each M8 segment carries its current up to 10.8 um from an
