@@ -31,7 +31,7 @@ top_route_2, run 3          global     -30.1     -261.7     -22.0   0         --
 top_route_2, run 4          detailed   -30.7     -87.9      -11.7   0         0     --
 top_signoff_2               sign-off   -31.3     -90.3      -11.7   0         0     2,274.8
 top_route_2, run 5          detailed   -31.1     -90.2      -11.7   0         0     --
-top_signoff_3               sign-off   -31.2     -90.6      -11.7   0         --    --
+top_signoff_3               sign-off   -31.2     -90.6      -11.7   0         0     2,275
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -46,7 +46,7 @@ stopped at the gate before detailed routing, with its figures after repair
 at global route; route run 4 is its final stage. slice_signoff_2 and
 top_signoff_2 are whole sign-off runs on the rebuilt slice and on route
 run 4 (hold at its worst corner); top_signoff_3 is the whole run on route
-run 5, read before its DRC check ended.
+run 5.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

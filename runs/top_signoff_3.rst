@@ -3,12 +3,17 @@ Top sign-off on route run 5
 
 ``signoff run signoff/encap_table.toml -j 7`` (build/signoff/table_full_4)
 on top route run 5, whose grid has M8 and M9 at a 10.8 um pitch. The
-results below were read while the run was still in its last checks
-(mutants and DRC); the verdict line is not part of this record.
+verdict::
+
+   SIGNOFF OPEN encap_table (not signed off): 23 passed; open: mutants, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every failure is on the pending list. DRC passed (the deck on a drawn
+subset of windows, markers of stock-block rules not judged) and the
+router's checker found no marker.
 
 .. code-block:: text
 
-   PASS  structure, equiv, rtl, crossings, gatesim, power, parasitics, lvs, routing, grid, placement, sdc, constrained, exceptions, corners, macros, size, bench, coverage, design, lock
+   PASS  drc, structure, equiv, rtl, crossings, gatesim, power, parasitics, lvs, routing, grid, placement, sdc, constrained, exceptions, corners, macros, size, bench, coverage, design, lock
    OPEN  ir           0 of 2 items passed, 558 s
            fail drop/VDD: 3.1271 % (at most 2), 21.9 mV at u_slice3 (698.712, 55.707)
            fail drop/VSS: 3.2851 % (at most 2), 23 mV at u_slice3 (698.712, 55.323)
