@@ -79,3 +79,9 @@ max = 4
 [[goal]]
 figure = "bench_fetch_latency"
 max = 6
+
+# Outline at RTL freeze: four slices in a row with 12 um channels, about
+# 4:1, 797.7 x 199.5 um; the bound allows 2% for the strips' snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 162300
