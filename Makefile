@@ -14,6 +14,8 @@ export FLOW_HOME PDK_ROOT
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/mbist_gate.mk
+-include scripts/handoff.mk
 
 help:
 	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"

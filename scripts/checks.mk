@@ -53,7 +53,7 @@ check_top_floorplan: $(CHECK_TOP_DB)
 	@$(CHECK_PYTHON) scripts/check_top_floorplan.py --placed $(CHECK_TOP_DB) 2>&1 | $(CHECK_QUIET); \
 	exit $${PIPESTATUS[0]}
 
-checks: check_scan check_xprop check_test_mux check_vt check_top_floorplan
+checks: check_scan check_xprop check_test_mux check_vt check_top_floorplan check_mbist_gate
 
 # Each check gets one bad input and passes here only when it fails with the
 # expected message. A failure for any other reason, a crash for instance,
