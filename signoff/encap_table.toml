@@ -1,5 +1,7 @@
 include = "signoff/encap_table.limits.toml"
 design = "design.json"
+# The top is large: every tool time-out is multiplied by this factor.
+patience = 4
 
 [files]
 synth = "build/encap_table/1_synth.v"
