@@ -9,19 +9,49 @@ interface description, and the function in the specification.
 Hand-off
 --------
 
-``make signoff`` builds every view from a clean checkout.
+``make handoff`` writes the views of both levels from their final
+databases (``build/<level>/6_final.odb``) into ``build/handoff/<level>/``.
+It reruns no stage of the flow, so run it once both levels are routed.
 
-==================================== ===========================================
-view                                 file
-==================================== ===========================================
-top netlist, layout, GDS             ``build/encap_table/6_final.{v,odb,def,gds}``
-slice netlist, layout, GDS           ``build/encap_slice/6_final.{v,odb,def,gds}``
-slice abstract                       ``build/encap_slice/encap_slice.lef``
-slice timing views, one a corner     ``build/encap_slice/encap_slice_{slow,typical,fast}.lib``
-parasitics, each level and corner    the sign-off run's ``parasitics/`` folder
-constraints, each level and mode     ``constraints/<level>_<mode>.sdc`` with
-                                     ``<level>_drive.sdc`` and ``<level>_io.sdc``
-==================================== ===========================================
+=============================== =========================================== ==========================================
+view                            file                                        written by
+=============================== =========================================== ==========================================
+layout                          ``<level>.gds``                             a copy of the flow's final GDS
+abstract                        ``<level>.lef``                             ``write_abstract_lef``
+netlist                         ``<level>.v``                               ``write_verilog``, without fillers, decaps
+                                                                            and taps
+parasitics                      ``<level>.spef``                            ``extract_parasitics``, as in the final
+                                                                            stage
+timing model, SS, TT and FF     ``<level>_{ss,tt,ff}.lib``                  ``write_timing_model``, one session a corner
+constraints, each mode          ``<level>_{func,shift,mbist}.sdc``          the mode's constraints with the drive and
+                                                                            I/O constraints
+=============================== =========================================== ==========================================
+
+``build/handoff/manifest.csv`` lists every file with its level, kind,
+corner or mode, size, SHA-256, the final database it was written from, and
+the commit it was built from, marked ``dirty`` when the work tree had
+changes. Note the following before you use the views.
+
+* The kit has one set of extraction rules (``rcx_patterns.rules``, one
+  model), so one extraction serves the SS, TT and FF corners, and the
+  manifest gives ``ss tt ff`` as its corner.
+* Each timing model is characterized on the extracted wires with
+  propagated clocks, from the ``mbist`` and I/O constraints without
+  driving cells, case analysis or derates. Apply your own derates and hold
+  ``scan_en`` and ``test_mode`` in your modes.
+* The top's model is written with the slice's own models of the same
+  corner bound to the four slice instances.
+* The SRAM views exist only at the typical corner, so every arc through a
+  macro is an estimate at SS and FF.
+* The I/O constraints take the mean clock arrival from the sign-off
+  installation's ``sdc.tcl`` (``at_mean_arrival``). Outside it, replace
+  those words with ``-clock clk`` or ``-clock clk_reg``.
+
+``make check_handoff`` reads each level's LEF and its three timing models
+beside the kit's technology LEF and SS libraries in OpenROAD, and fails
+unless every Liberty pin and its direction match a port of the netlist and
+a pin of the LEF. ``make handoff_fails`` flips ``reg_ack`` to an input in a
+copy of the top's SS model and passes only when the check fails on it.
 
 Clocks, resets and modes
 ------------------------
@@ -44,26 +74,28 @@ Port budgets
 ------------
 
 The top's budgets are the requirements'. Every pipe input and output is
-registered inside its slice, behind one port buffer of the top.
-
-=============== ============ ============ ====================================
-port group      input, max   output, max  clock
-=============== ============ ============ ====================================
-resolve0..3     375 ps       333 ps       clk
-fetch0..3       333 ps       415 ps       clk
-reg_*           2 ns         2 ns         clk_reg
-scan_*, shift   2.5 ns       2.5 ns       clk (chain 9: clk_reg), 5 ns
-scan_*, func    83 ps        83 ps        clk (chain 9: clk_reg 400 ps)
-=============== ============ ============ ====================================
-
-The scan ports carry scan data only in shift, where they take half the
-5 ns period. In ``func`` and ``mbist``, where ``scan_en`` is low, they keep
+registered inside its slice, behind one port buffer of the top. The scan
+ports carry scan data only in ``shift``, where they take half the 5 ns
+period. In ``func`` and ``mbist``, where ``scan_en`` is low, they keep
 setup and hold checks with a tenth of the period outside.
 
 The slice's own budgets are the top's less the top's port buffer and wire,
 45 ps, so a slice input may arrive 45 ps later and a slice output must
 leave 45 ps earlier than at the top's pins (the slice's input and output
 constraints give the derivation).
+
+``scripts/check_budgets.py`` reads each mode's constraints in a Tcl
+interpreter whose SDC commands only record what they set, and fails unless
+every port delay, driving cell and load equals the budget of the sign-off
+configuration (``[[timing.port]]`` in ``signoff/<level>.toml`` and its
+limits) exactly. ``make check_budgets`` runs it on both levels, and ``make
+check_budgets_fails`` shows it failing on a copy of the slice configuration
+with a resolve budget 5 ps later. The tables below are written by the same
+script (``make maps``). Delays are given as maximum and minimum against the
+clock named, and the entry column names the configuration's entry that
+binds the ports.
+
+.. include:: generated/budgets.rst
 
 Scan pin map
 ------------
@@ -72,45 +104,61 @@ Every flip-flop except the synchronizers' first stages and the reset
 synchronizers is a scan flip-flop (ASAP7 ``SDFH``), and every clock gate
 takes ``SE`` from ``scan_en``. The scan flip-flop has only an inverted
 output, so each stage inverts, and a chain of ``n`` flip-flops delivers
-its input inverted when ``n`` is odd.
+its input inverted when ``n`` is odd. The top passes ``scan_in[7:0]`` and
+``scan_out[7:0]`` through an AND with ``scan_en``, so chains 0 to 7 shift
+only while ``scan_en`` is high and their outputs are low otherwise.
 
-=========== ======== ======================================== ============ ============
-chain       clock    path                                     flip-flops   pins
-=========== ======== ======================================== ============ ============
-0 to 7      clk      chain ``c`` of slices 0, 1, 2 and 3      4 x 460-461  scan_in[c]
-8           clk      top registers on the core clock          2,291        scan_in[8]
-9           clk_reg  register port registers                  87           scan_in[9]
-=========== ======== ======================================== ============ ============
+``scripts/scan_map.py`` traces every chain in the final databases from its
+``scan_in`` port to its ``scan_out`` port, through the four slices for
+chains 0 to 7, and writes the tables below (``make maps``). It fails
+unless the traced order equals the scan stage's chain reports
+(``build/<level>/reports/scan_chains.txt``) and the flops on the chains
+equal the netlist's scan flops. ``make scan_map_fails`` shows it failing on
+a chain report one flop short. ``make check_scan`` shifts a pattern
+through the same chains in simulation.
 
-Chain ``c`` leaves on ``scan_out[c]``. Slice chains 0, 1, 3, 4 and 6 hold 460
-flip-flops a slice, chains 2, 5 and 7 hold 461. The top passes ``scan_in[7:0]``
-and ``scan_out[7:0]`` through an AND with ``scan_en``, so chains 0 to 7 shift
-only while ``scan_en`` is high and their outputs are low otherwise; chains 8
-and 9 connect straight to their pins.
+No chain has a lock-up latch. Every chain stays on one clock and its
+flops all capture on the rising edge, so the links between slices are
+ordinary paths whose hold is timed in the ``shift`` mode of the flat
+timing. The column of cells between flops counts the buffers and gates on
+a chain, at the top only for chains 0 to 7. The last column tells whether
+``scan_out`` shows the chain's input true or inverted.
 
-The counts are from the scan stage of the rebuilt slice and of the top's
-fourth routing run. The order of each chain is written by the scan stage to
-``build/<level>/reports/scan_chains.txt``.
+.. include:: generated/scan_map.rst
 
 MBIST pin map
 -------------
 
 The memory test has no pins of its own. It is started and read through the
 register port (MBIST_CTRL, MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1), so
-the chip's test controller needs only the register port and ``clk``. The
-fail bits map to macros as follows.
+the chip's test controller needs only the register port and ``clk``.
 
-============ ======================================================= ====================
-fail bit     macro                                                   kind
-============ ======================================================= ====================
-10s + b      slice ``s``, slab bank ``b`` (0 to 7)                   fakeram_256x128
-10s + 8      slice ``s``, descriptor macro for ID[9] = 0             fakeram_256x64
-10s + 9      slice ``s``, descriptor macro for ID[9] = 1             fakeram_256x64
-40           top, staging buffer                                     fakeram_32x46
-41, 42       top, free map words 0 to 31 and 32 to 63                fakeram_32x46
-43 to 46     top, master descriptor copy for ID[1:0] = 0 to 3        fakeram7_256x32
-47           top, retire queue                                       fakeram7_256x32
-============ ======================================================= ====================
+=============================================== ==================================================
+instance                                        holds
+=============================================== ==================================================
+``u_slice<s>/g_bank[b].u_sram.u_ram``           slab bank ``b`` of slice ``s``
+``u_slice<s>/g_desc[0].u_sram.u_ram``           descriptors of slice ``s`` for ID[9] = 0
+``u_slice<s>/g_desc[1].u_sram.u_ram``           descriptors of slice ``s`` for ID[9] = 1
+``u_reg_block.u_staging.u_ram``                 staging buffer
+``u_vm_alloc.g_map[0..1].u_map.u_ram``          free map words 0 to 31 and 32 to 63
+``u_vm_sweep.g_master[k].u_master.u_ram``       master descriptor copy for ID[1:0] = ``k``
+``u_vm_retire.u_queue.u_ram``                   retire queue
+=============================================== ==================================================
 
-A full run takes 13,412 cycles of ``clk`` in the bench's ``mbist`` run, with
-two macros a controller tested at once.
+``scripts/mbist_map.py`` follows each macro's ``bist_sel`` connection
+through the RTL to its controller slot, takes the fail bit and its
+register from the sequencer and the register block, and reads the
+placement from the final databases (``make maps``). The position is the
+lower left corner of the macro's placed box in the top's coordinates, and
+a slice macro's position and orientation pass through its slice
+instance's placement. The script fails unless the 48 macros take the fail
+bits 0 to 47 once each and every 32-row macro sits in a slot that its
+controller tests over 32 rows. ``make mbist_map_fails`` shows it failing on
+a copy of the RTL in which two macros share a slot. The cycle count below
+is derived from the March C- sequence and the group rules of
+``mbist_ctrl`` and from the clears that follow the test. In the sign-off
+bench's ``mbist`` run, the fetch ports were ready again 13,340 cycles after
+the start, and DONE was read after 13,469 cycles with the status polled
+every 64 cycles.
+
+.. include:: generated/mbist_map.rst
