@@ -16,6 +16,7 @@ export FLOW_HOME PDK_ROOT
 -include scripts/checks.mk
 -include scripts/mbist_gate.mk
 -include scripts/handoff.mk
+-include scripts/clock_line.mk
 
 help:
 	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"
