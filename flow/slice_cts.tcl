@@ -4,15 +4,17 @@ source flow/slice_libs.tcl
 source flow/read_sdc.tcl
 source flow/check_supply.tcl
 source flow/slice_clock.tcl
+source flow/clock_gates.tcl
 read_db $::env(DESIGN_DIR)/5_place.odb
 read_constraints $::env(SDC_FILES)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M5 and M6 at 12 to 19, so the clock gets M5's values.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on their lowest layer
+# The platform puts them at 51 ohm/um, while the router keeps every clock
+# net that drives no register on the clock layers.
+set_wire_rc -clock -layer $::env(SLICE_CLOCK_MIN_LAYER)
 set_routing_layers -signal $::env(SLICE_SIGNAL_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
   -clock $::env(SLICE_CLOCK_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
 
@@ -28,9 +30,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
+# Move each clock gate to the middle of its registers and fix it there
+# The tree builder would move an unfixed gate too, but it also copies any
+# gate whose registers lie a long wire apart, and a copy's output net may
+# be left without a tree. The gates are legalized with the tree.
+set held [centre_gates $block]
+puts "cts: [llength $held] clock gates moved to their registers and held"
+
 # build the register tree
 clock_tree_synthesis -buf_list $::env(SLICE_CTS_BUFFERS) -root_buf $::env(SLICE_CTS_ROOT_BUFFER) \
   -sink_clustering_enable {*}$::env(SLICE_CTS_ARGS) -repair_clock_nets
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    error "cts: the tree builder copied a clock driver as [$inst getName]"
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion "cts: tree"

@@ -59,6 +59,21 @@ check_supply route
 estimate_parasitics -global_routing
 set after [slack_line "route: repaired"]
 puts $after
+
+# Repair hold once more on the new routes
+# The moved cells and their new routes can undo part of the first round.
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
+  check_placement -verbose
+  global_connect
+  check_supply route
+  estimate_parasitics -global_routing
+  set after [slack_line "route: repaired again"]
+  puts $after
+}
 write_db $::env(DESIGN_DIR)/8_1_grt.odb
 
 # Detailed routing takes most of the stage, so it starts only when setup

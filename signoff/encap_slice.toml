@@ -46,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# The top drives clk from a tap buffer of its clock trunk.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_SL"
+
 # Slice budgets: the top's plus 45 ps for the top's port buffer and wire
 [[timing.port]]
 name = "resolve_enable"
