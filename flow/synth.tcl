@@ -31,6 +31,11 @@ hierarchy -check -top $top
 # mapped on their own and stay the only test cell on every macro input.
 setattr -mod -set keep_hierarchy 1 sram_*
 
+# Keep the slice boundary registers apart until the end. Flattened, the
+# four copies of each register read the same inputs and merge into one,
+# which then drives all four slices across the die.
+setattr -mod -set keep_hierarchy 1 bcast_pipe*
+
 # generic synthesis without the adder map
 synth -top $top -flatten -noabc
 yosys rename -wire
