@@ -255,9 +255,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Repair setup and hold at both corners. The scan and test enables are held
-# by case analysis here, as in every mode that runs at core speed.
+# Repair slew with the scan and test enables free, since repair_design
+# skips nets under case analysis, then setup and hold at both corners with
+# the enables held, as in every mode that runs at core speed.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
 repair_design
+set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
 

@@ -86,9 +86,45 @@ check_placement -verbose
 global_connect
 check_supply eco
 
-# route the touched nets
-detailed_route -output_drc $reports/8_eco_drc.rpt \
-  -droute_end_iter $::env(SLICE_DROUTE_END_ITER) -verbose 1
+# Route the touched nets
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that was not touched. Each such net loses its wires too, and the
+# router runs again.
+proc pin_nets {log} {
+  set found {}
+  foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt \
+    -droute_end_iter $::env(SLICE_DROUTE_END_ITER) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked [pin_nets $log]
+  if {$attempt == 3 || ![dict size $blocked]} {
+    error "eco: detailed routing failed: $message"
+  }
+  dict for {name net} $blocked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: attempt $attempt stopped on [dict size $blocked] pins without access, [join [dict keys $blocked]] routed again"
+}
 set violations 0
 if {[file exists $reports/8_eco_drc.rpt]} {
   set handle [open $reports/8_eco_drc.rpt]

@@ -47,7 +47,12 @@ puts $before
 # Repair against the global routes, then route the moved cells again. Slew
 # and capacitance get a margin, because the long nets of the MBIST fan-out
 # come out slower once extracted than their global routes estimate.
+# The scan and test enables are freed for repair_design, which skips nets
+# held by case analysis.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
 repair_design -slew_margin $::env(SLICE_SLEW_MARGIN_PCT) -cap_margin $::env(SLICE_SLEW_MARGIN_PCT)
+set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
 global_route -start_incremental
