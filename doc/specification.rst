@@ -661,16 +661,29 @@ M8 and M9 joined to the slices' M6 pins.
 Clocking
 --------
 
-The clock enters at the south-west corner, rises through the west margin
-into the north strip and runs east on M6 as a balanced trunk with one tap
-at the middle of each slice's north edge and taps for the top's clusters.
-Clock buffers and flip-flops are LVT.
+The clock enters at the south-west corner, where a trunk buffer takes it
+at the pin. The trunk rises through the west margin into the north strip
+and runs east on M6 as a balanced tree of ``BUFx16f_ASAP7_75t_SL`` buffers
+at most 150 um apart, with one tap at the middle of each slice's north
+edge. The top's registers hang on a second balanced tree from the middle
+of the strip, with a tap for each region's flip-flops and one beside each
+clock gate, and pad buffers delay each tap to the slices' mean register
+arrival. Clock nets that drive no register route on M5 to M7 with double
+spacing. The slice's tree uses SLVT buffers in clusters of at most 20
+sinks within 40 um, and each clock gate is moved to the middle of its
+registers before the tree is built. Flip-flops are LVT.
+
+The insertion budget at SS follows from the routed and extracted buffer
+line of run clock_line_1, 26 ps per 100 um on M6, over the 850 um from the
+pin to the farthest slice pin.
 
 =========================================== ================================
-budget                                      ps
+budget at SS                                ps
 =========================================== ================================
-port to each slice's clock pin              330
-slice clock pin to its registers            230
+port to each slice's clock pin              280
+slice clock pin to its registers            290, spread at most 50
+top registers' mean against the slices'     within 25
+extraction and OCV allowance                25
 insertion delay, both levels                at most 595
 skew across both levels                     at most 100
 =========================================== ================================

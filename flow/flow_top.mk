@@ -60,6 +60,9 @@ TOP_SCAN_MAX_FLOPS = 3000
 
 # placement
 TOP_PLACE_DENSITY = 0.60
+TOP_FENCE_GAP_UM = 8
+TOP_FENCE_DENSITY = 0.45
+TOP_PIPE_FENCE_HEIGHT_UM = 4
 TOP_MODES = func mbist
 TOP_SIGNAL_MIN_LAYER = M2
 TOP_MAX_LAYER = M7
@@ -157,10 +160,12 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.stamp
 
 # 5 placement with the top chains stitched after global placement
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
-	$(call input_stamp,$< $(sort $(foreach mode,func mbist shift,$(call top_sdc,$(mode)))) flow/libs.tcl flow/libs.py flow/read_sdc.tcl flow/scan.py flow/top_common.tcl flow/top_global_place.tcl flow/top_place.tcl,$(TOP_PLACE_DENSITY) '$(TOP_SCAN_DOMAINS)' $(TOP_SCAN_MAX_FLOPS) $(TOP_MODES) $(TOP_SIGNAL_MIN_LAYER) $(TOP_MAX_LAYER))
+	$(call input_stamp,$< $(sort $(foreach mode,func mbist shift,$(call top_sdc,$(mode)))) flow/libs.tcl flow/libs.py flow/read_sdc.tcl flow/scan.py flow/top_common.tcl flow/top_global_place.tcl flow/top_place.tcl,$(TOP_PLACE_DENSITY) $(TOP_FENCE_GAP_UM) $(TOP_FENCE_DENSITY) $(TOP_PIPE_FENCE_HEIGHT_UM) '$(TOP_SCAN_DOMAINS)' $(TOP_SCAN_MAX_FLOPS) $(TOP_MODES) $(TOP_SIGNAL_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(top_env) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  TOP_FENCE_GAP_UM=$(TOP_FENCE_GAP_UM) TOP_FENCE_DENSITY=$(TOP_FENCE_DENSITY) \
+	  TOP_PIPE_FENCE_HEIGHT_UM=$(TOP_PIPE_FENCE_HEIGHT_UM) \
 	  TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	  SDC_FILES="$(call top_sdc,func)" \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_1_global_place.log flow/top_global_place.tcl
@@ -185,13 +190,16 @@ runs/encap_table_place.png: $(TOP_DIR)/5_place.odb flow/top_image.tcl
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/5_image.log flow/top_image.tcl
 
 # back-end settings by stage
-TOP_CLOCK_MIN_LAYER = M4
+TOP_CLOCK_MIN_LAYER = M5
+# clock wire in kohm/um and fF/um, as extracted on M6 (clock_line_1)
+TOP_CLOCK_WIRE_RES = 0.0120
+TOP_CLOCK_WIRE_CAP = 0.103
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-TOP_TRUNK_STEP_UM = 100
+TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_STEP_UM = 150
 TOP_TRUNK_GAP_UM = 2.5
-TOP_TAP_BUFFER = BUFx8_ASAP7_75t_L
+TOP_TAP_BUFFER = BUFx8_ASAP7_75t_SL
 TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 TOP_PAD_LIMIT = 40
 TOP_BALANCE_PS = 24
@@ -217,7 +225,7 @@ TOP_DECAP_MAX_DENSITY = 0.5
 TOP_DROUTE_END_ITER = 30
 TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_SLICE_INSERTION ?= $(SLICE_DIR)/reports/9_final.txt
-TOP_BACK_STAMP = $(TOP_SLICE_INSERTION) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(call top_sdc,func) flow/top_libs.tcl flow/read_sdc.tcl flow/top_common.tcl flow/top_clock.tcl
+TOP_BACK_STAMP = $(TOP_SLICE_INSERTION) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(call top_sdc,func) flow/top_libs.tcl flow/read_sdc.tcl flow/top_common.tcl flow/top_clock.tcl flow/clock_gates.tcl
 
 top_back_env = $(top_env) \
   FLOW_LIBS_FAST="$(KIT_LIBS_FF) $(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(TOP_SLICE_LIB_FAST)" \
@@ -225,12 +233,13 @@ top_back_env = $(top_env) \
   SDC_FILES="$(call top_sdc,func)" \
   TOP_SIGNAL_MIN_LAYER=$(TOP_SIGNAL_MIN_LAYER) \
   TOP_CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+  TOP_CLOCK_WIRE_RES=$(TOP_CLOCK_WIRE_RES) TOP_CLOCK_WIRE_CAP=$(TOP_CLOCK_WIRE_CAP) \
   TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
   TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_SLEW_MARGIN_PERCENT=$(TOP_SLEW_MARGIN_PERCENT)
 
 # 7 clock trunk and tree, SRAM clocks on the register tree, repair at both corners
 $(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/5_place.odb FORCE
-	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_cts.tcl,'$(TOP_CTS_BUFFERS)' $(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_MIN_LAYER) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_GAP_UM) $(TOP_TAP_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_LIMIT) $(TOP_BALANCE_PS) $(TOP_SRAM_EARLY_MIN_PS) $(TOP_SRAM_EARLY_MAX_PS) $(TOP_SRAM_TRIES) $(TOP_SRAM_REACH_UM) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_cts.tcl,'$(TOP_CTS_BUFFERS)' $(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_MIN_LAYER) $(TOP_CLOCK_WIRE_RES) $(TOP_CLOCK_WIRE_CAP) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_GAP_UM) $(TOP_TAP_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_LIMIT) $(TOP_BALANCE_PS) $(TOP_SRAM_EARLY_MIN_PS) $(TOP_SRAM_EARLY_MAX_PS) $(TOP_SRAM_TRIES) $(TOP_SRAM_REACH_UM) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 	$(top_back_env) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
@@ -361,4 +370,31 @@ top_route_image: runs/encap_table_route.png
 place: top_place
 
 .PHONY: slice_views top_synth top_floorplan top_pdn top_scan top_place top_image
+# slice views against flat timing: slack through every slice pin, func mode
+BOUNDARY_DIR = $(BUILD)/boundary
+BOUNDARY_LIMIT_PS = 10
+define boundary_session
+case $(2) in slow) libs="$(call flat_libs,SS)"; view=$(TOP_SLICE_LIB_SLOW);; fast) libs="$(call flat_libs,FF)"; view=$(TOP_SLICE_LIB_FAST);; esac; \
+[ $(1) = view ] && libs="$$libs $$view"; \
+BOUNDARY_LEVEL=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_LIBS="$$libs" BOUNDARY_REPORT=$(BOUNDARY_DIR)/$(1)_$(2).txt \
+  BOUNDARY_TOP_NETLIST=$(TOP_DIR)/6_final.v BOUNDARY_SLICE_NETLIST=$(SLICE_DIR)/6_final.v \
+  BOUNDARY_TOP_SPEF=$(TOP_DIR)/6_final.spef BOUNDARY_SLICE_SPEF=$(SLICE_DIR)/6_final.spef \
+  BOUNDARY_SDC="$(call top_sdc,func)" \
+  sta -no_init -no_splash -exit -threads 1 scripts/boundary_slack.tcl > $(BOUNDARY_DIR)/$(1)_$(2).log 2>&1
+endef
+
+boundary_timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(BOUNDARY_DIR); status=0; pids=""; \
+	for corner in slow fast; do \
+	  for level in view flat; do \
+	    ( $(call boundary_session,$${level},$${corner}) ) & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do \
+	  python3 scripts/compare_boundary.py $(BOUNDARY_DIR)/view_$$corner.txt $(BOUNDARY_DIR)/flat_$$corner.txt \
+	    --limit $(BOUNDARY_LIMIT_PS) --label "func $$corner" || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation

@@ -4,6 +4,7 @@ source flow/top_libs.tcl
 source flow/read_sdc.tcl
 source flow/top_common.tcl
 source flow/top_clock.tcl
+source flow/clock_gates.tcl
 read_db $::env(DESIGN_DIR)/5_place.odb
 read_constraints $::env(SDC_FILES)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -12,9 +13,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M5 to M7 at 12 to 19, so the clock gets M5's values.
-set_wire_rc -clock -layer M5
+# Estimate clock wires as extracted on the clock layers
+# The platform puts them at 51 ohm/um, and its M6 capacitance is 70% above
+# what the kit's extraction gives a routed M6 line (clock_line_1).
+set_wire_rc -clock -resistance $::env(TOP_CLOCK_WIRE_RES) -capacitance $::env(TOP_CLOCK_WIRE_CAP)
 set_routing_layers -signal $::env(TOP_SIGNAL_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
   -clock $::env(TOP_CLOCK_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
@@ -118,8 +120,14 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
+# Buffer the port at the pin
+# The port's driver is a small buffer, so it sees one trunk buffer's input
+# and no wire.
 set trunk_nets {}
-set corner_net [trunk_line $port_net $margin_x $pin_y $margin_x $trunk_y clk_rise]
+set pin_net [clock_net clk_pin]
+add_buffer clk_pin_buffer $::env(TOP_TRUNK_BUFFER) $margin_x $pin_y $port_net $pin_net
+lappend trunk_nets $pin_net
+set corner_net [trunk_line $pin_net $margin_x $pin_y $margin_x $trunk_y clk_rise]
 set centre_net [trunk_line $corner_net $margin_x $trunk_y $centre $trunk_y clk_run]
 set slice_leaves [split_tree $centre_net $centre $trunk_y $slice_spans clk_slices]
 set delay_net [clock_net clk_top_delay]
@@ -139,13 +147,23 @@ foreach inst $slices leaf $slice_leaves {
   [$inst findITerm clk] connect $output
 }
 
+# Move each clock gate to the middle of its registers
+# The tree builder would move an unfixed gate too, but it also copies any
+# gate or buffer whose sinks lie a long wire apart, and leaves the copy's
+# output net without a tree unless that net was named. The gates are fixed
+# until the tree is built.
+set held [centre_gates $block]
+set gates [llength $held]
+
 # Tap the top's sinks at the nearest leaf
-# Flip-flops and clock gates of a region get taps of their own, because a
-# gate's registers sit one gate and one subtree later than its neighbours.
+# The flip-flops of a region share a tap, and each clock gate gets a tap
+# of its own, because its registers sit one gate and one subtree of their
+# own size later than their neighbours. The taps stand at the leaf: with
+# each tap beside its gate, the leaf net reached 27 taps across the strip,
+# and its extracted wire put the far gates up to 95 ps late (route run 6).
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
   set x [lindex [$inst getLocation] 0]
   set nearest 0
   foreach leaf $top_leaves index [lsearch -all $top_leaves *] {
@@ -153,7 +171,12 @@ foreach iterm $sinks {
       set nearest $index
     }
   }
-  dict lappend groups "${kind}_$nearest" $iterm
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate [regsub -all {[^A-Za-z0-9]} [$inst getName] ""]
+    dict lappend groups "gate_${nearest}_$gate" $iterm
+  } else {
+    dict lappend groups "flops_$nearest" $iterm
+  }
 }
 set tree_nets {}
 dict for {name members} $groups {
@@ -179,14 +202,33 @@ foreach inst [$block getInsts] {
   }
 }
 lappend tree_nets clk_reg
+
+# Fix the trunk and taps while the tree is built
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "cts: $gates clock gates moved to their registers, [llength $held] drivers held"
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
   -sink_clustering_enable -clk_nets $tree_nets
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Stop on any copied clock gate
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    error "cts: the tree builder copied a clock driver as [$inst getName]"
+  }
+}
 set_propagated_clock [all_clocks]
 
-# Give the trunk double width and spacing on M6 and M7
-# A double-width M5 segment left three rect-only markers that the router
-# could not clear, so M5 keeps the default rule.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Give the trunk double spacing on M6 and M7
+# The kit's extraction rules know one width a layer, so a wider trunk
+# times the same in sign-off and only takes tracks (clock_line_1).
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -272,8 +314,13 @@ proc remove_pad {buffer} {
   }
   set net [[$pad findITerm A] getNet]
   odb::dbInst_destroy $pad
+
+  # Move every load of the padded net upstream, SRAM clock buffers too
+  foreach iterm [$padded getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
   odb::dbNet_destroy $padded
-  $input connect $net
   return 1
 }
 
@@ -317,28 +364,30 @@ puts [format "cts: top tree delayed by %d pads of %.1f ps towards %.1f ps" [pad_
 # Trim each tap against the same target
 # A round adds as many pads as the lag surely needs, or takes one out
 # where a tap runs late, until every tap is within the tolerance.
-for {set round 0} {$round < 10} {incr round} {
-  estimate_parasitics -placement
-  set means [tap_means $taps $slices]
-  set changed 0
-  dict for {name mean} $means {
-    set off [expr {$target - $mean}]
-    if {$off > $tolerance / 2.0} {
-      for {set count 0} {$count < max(1, int($off / $tolerance))} {incr count} {
-        add_pad $name [dict get $taps $name]
+proc trim_taps {taps slices target tolerance} {
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set means [tap_means $taps $slices]
+    set changed 0
+    dict for {name mean} $means {
+      set off [expr {$target - $mean}]
+      if {$off > $tolerance / 2.0} {
+        for {set count 0} {$count < max(1, int($off / $tolerance))} {incr count} {
+          add_pad $name [dict get $taps $name]
+        }
+        incr changed
+      } elseif {-$off > $tolerance / 2.0} {
+        incr changed [remove_pad [dict get $taps $name]]
       }
-      incr changed
-    } elseif {-$off > $tolerance / 2.0} {
-      incr changed [remove_pad [dict get $taps $name]]
+    }
+    if {!$changed} {
+      break
     }
   }
-  if {!$changed} {
-    break
-  }
+  return $means
 }
-set pads [pad_count top]
+set means [trim_taps $taps $slices $target $tolerance]
 dict for {name mean} $means {
-  incr pads [pad_count $name]
   puts [format "cts: tap %s has %d pad buffers, mean %.1f ps against %.1f" $name [pad_count $name] $mean $target]
 }
 report_levels "cts: balanced" $slices
@@ -494,6 +543,38 @@ foreach buffer $sram_buffers inst $srams {
     append line [format " %.1f ps at %s" $time $corner]
   }
   puts $line
+}
+
+# Trim the taps again
+# The SRAM clock buffers load the pad chains they hang on.
+set means [trim_taps $taps $slices $target $tolerance]
+set pads [pad_count top]
+dict for {name mean} $means {
+  incr pads [pad_count $name]
+  puts [format "cts: tap %s has %d pad buffers, mean %.1f ps against %.1f" $name [pad_count $name] $mean $target]
+}
+report_levels "cts: rebalanced" $slices
+
+# Stop on any clock buffer left without a driver
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    error "cts: [$inst getName] has no driver on its input"
+  }
 }
 
 # Read the constraints again with the tree built, so that the port delays

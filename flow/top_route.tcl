@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance $::env(TOP_CLOCK_WIRE_RES) -capacitance $::env(TOP_CLOCK_WIRE_CAP)
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
