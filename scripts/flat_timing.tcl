@@ -191,6 +191,8 @@ proc latest_rise {pin} {
 sta::worst_slack_cmd max
 set top_times {}
 set slice_times {}
+set earliest ""
+set latest ""
 foreach pin [sta::all_registers -clock_pins] {
   set cell [$pin instance]
   set master [get_property $cell ref_name]
@@ -205,6 +207,12 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend slice_times $time
   } else {
     lappend top_times $time
+  }
+  if {$earliest eq "" || $time < [lindex $earliest 0]} {
+    set earliest [list $time $cell]
+  }
+  if {$latest eq "" || $time > [lindex $latest 0]} {
+    set latest [list $time $cell]
   }
 }
 set all_times [concat $top_times $slice_times]
@@ -231,6 +239,15 @@ if {$skew > $skew_limit} {
 sta::redirect_file_begin [file rootname $report]_paths.txt
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+sta::redirect_file_end
+
+# Clock paths of the earliest and latest flops, stage by stage
+sta::redirect_file_begin [file rootname $report]_clock.txt
+foreach pair [list $earliest $latest] {
+  lassign $pair time cell
+  puts [format "clock path to %s at %.1f ps" [get_full_name $cell] $time]
+  report_checks -from $cell -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
 sta::redirect_file_end
 } message]} {
   close $handle
