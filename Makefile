@@ -72,6 +72,7 @@ signoff:
 	signoff run signoff/encap_table.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks checks_fail THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory flat_timing flat_timing_fails THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory boundary_timing boundary_fails THREADS=$(THREADS) || status=1; \
 	echo "signoff: finished, status $$status"; \
 	exit $$status
 

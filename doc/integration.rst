@@ -70,6 +70,81 @@ mbist   clk 833 ps, clk_reg 4 ns       scan_en 0, test_mode 0
 shift   clk 5 ns, clk_reg 5 ns         scan_en 1, test_mode 1
 ======= ============================== ========================================
 
+Clock tree
+~~~~~~~~~~
+
+A trunk buffer takes ``clk`` at its pin, so the chip's driver sees one
+buffer input and no wire. The sign-off constraints drive ``clk`` from
+``BUFx2_ASAP7_75t_R``, as every other input. The trunk rises through the
+west margin and runs east in the north strip to one tap above each slice.
+The top's registers hang on a second tree, delayed with pad buffers to the
+slices' mean register arrival. The figures below are the flow's final
+report on its own extraction (route run 7).
+
+================================== ================ ================
+from the ``clk`` pin, ps           SS               FF
+================================== ================ ================
+to each slice's clock pin          316.5 to 322.2   228.8 to 234.1
+to the slices' registers           545.6 to 620.1   380.2 to 431.6
+to the top's registers             579.6 to 669.9   403.6 to 467.3
+insertion delay, both levels       669.9            467.3
+skew, both levels                  124.3            87.1
+================================== ================ ================
+
+``clk_reg`` enters on the west edge beside the register port and clocks
+only the port's own side, about 90 flip-flops, on a tree of its own. Its
+latency is not balanced against ``clk``, because every path between the
+two clocks goes through a synchronizer.
+
+Resets
+~~~~~~
+
+Each reset may be asserted alone. ``rst_n`` clears the ``clk`` domain:
+every pipe stops accepting requests and drops the responses in flight,
+while the register port keeps answering with its ``clk_reg`` side, and a
+register access that reaches the core during the reset is answered as the
+core reset describes in the interface description. ``rst_reg_n`` clears
+only the ``clk_reg`` side of the register port, and the pipes keep
+running. Keep ``clk`` running while ``rst_n`` is released, and ``clk_reg``
+while ``rst_reg_n`` is released, because each release passes two
+synchronizer stages of its own clock. In the test modes ``test_mode``
+bypasses the synchronizers, so both resets act directly.
+
+Power and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its M9 straps, 1.6 um wide at a 10.8 um pitch
+over the whole height of the block, for both ``VDD`` and ``VSS``. The drop
+budget is 1.0% inside a slice and 2.0% at the top, 3% in all, and both
+figures are computed with every M9 strap fed as an ideal supply along its
+whole length. The chip must therefore strap its own grid onto every M9
+strap; a coarser feed, such as bumps at a larger pitch, adds drop that
+neither figure contains. The measured drops are in the README.
+
+The block uses M1 to M9 over its whole outline: signals on M2 to M7, with
+clock nets that drive no register on M5 to M7, and power on M1, M2 and M5
+to M9. Route nothing of the chip's over the block below M9, and keep the
+chip's M9 off the block except for the supply straps.
+
+Pins
+~~~~
+
+``clk`` is the lowest pin of the west edge, on M4 at the south-west
+corner. The other west pins are on M4 beside the north strip, in this order
+from the south: ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``, ``clk_reg``, ``rst_reg_n`` and the register port. Every pipe
+pin (``resolve<p>_*``, ``fetch<p>_*``) is on M5 on the south edge, on the
+track nearest the slice pin it joins, so each pipe's pins lie under its own
+slice in the slice's pin order.
+
+SRAM views
+~~~~~~~~~~
+
+The kit's SRAM views exist only at the typical corner. Every timing figure
+that passes through a macro, at SS and FF alike, is the typical view with
+a 10% derate, and the macros' power and the drop near them are estimates
+of the same kind.
+
 Port budgets
 ------------
 

@@ -397,4 +397,11 @@ boundary_timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	done; \
 	exit $$status
 
-.PHONY: top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation
+# The comparison fails on a copy of the view report with one pin 20 ps off.
+boundary_fails: $(BOUNDARY_DIR)/view_slow.txt
+	@awk 'NR == 1 && $$3 != "none" { $$3 = $$3 + 20 } { print }' $< > $(BOUNDARY_DIR)/shifted_slow.txt
+	@if python3 scripts/compare_boundary.py $< $(BOUNDARY_DIR)/shifted_slow.txt --label "shifted copy"; then \
+	  echo "boundary_fails: passed a report with one pin 20 ps off"; exit 1; fi
+	@echo "boundary_fails: failed as expected"
+
+.PHONY: boundary_timing boundary_fails top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation

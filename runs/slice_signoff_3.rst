@@ -66,3 +66,28 @@ does not cluster. Smaller clusters leave them unchanged. Copies of a leaf
 buffer load the net above it, and repeaters on the long wires add up to
 55 ps to the branches they sit on. Both cost more insertion and skew than
 the budget has, so the clock pin slew stays open with this cause.
+
+Run slice_full_5
+----------------
+
+The slice was rebuilt from the power grid with M5 at 2.7 um and the
+enables freed for ``repair_design``, and routed again after its timing
+ECO crashed (runs/slice_eco_1.rst). Run slice_full_5 judges that final
+database; slice_full_4 had judged the first route of the same build with
+the same figures.
+
+======================== ===================== =====================
+item                     slice_full_3          slice_full_5
+======================== ===================== =====================
+setup, SS                +18.6 ps              -7.2 ps, 2 ends
+hold, FF                 +2.8 ps               passes
+clock pin slew, TT       137.3 ps, 96 pins     120.3 ps, 87 pins
+signal slew over 320 ps  2 pins, 374.0 ps      2 pins, 331.2 ps
+static drop              1.14%                 passes (at most 1.0%)
+======================== ===================== =====================
+
+The setup miss is on the north input ``bcast_kind[1]``, whose budget is
+half the period. The flow's own extraction of the same database gives
++18.3 ps there, so neither the route stage nor the ECO repairs it. The
+flow's final report gives 229.1 to 297.9 ps from the clk pin to the
+registers at SS, 68.8 ps apart.
