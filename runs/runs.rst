@@ -32,6 +32,13 @@ top_route_2, run 4          detailed   -30.7     -87.9      -11.7   0         0 
 top_signoff_2               sign-off   -31.3     -90.3      -11.7   0         0     2,274.8
 top_route_2, run 5          detailed   -31.1     -90.2      -11.7   0         0     --
 top_signoff_3               sign-off   -31.2     -90.6      -11.7   0         0     2,275
+slice_cts_2                 clock      +26.6     0          -0.5    --        --    --
+slice_signoff_3             sign-off   +18.6     0          +2.8    0         0     3,052
+top_route_3, run 6          detailed   +1.1      0          -5.6    0         0     --
+slice_signoff_3, full_5     sign-off   -7.2      -13.2      +3.8    0         0     3,068
+top_route_4, run 7          detailed   +2.0      0          -8.9    0         0     --
+top_signoff_4               sign-off   +1.0      0          -8.9    0         0     2,757
+flat_timing_3               flat       +19.1     0          -8.9    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -47,6 +54,13 @@ at global route; route run 4 is its final stage. slice_signoff_2 and
 top_signoff_2 are whole sign-off runs on the rebuilt slice and on route
 run 4 (hold at its worst corner); top_signoff_3 is the whole run on route
 run 5.
+
+The rows from slice_cts_2 on come from this round of clock and grid work.
+slice_cts_2 is the clock stage's estimate, top_route_3 and top_route_4 the
+flow's final report on its own extraction, and top_signoff_4 and
+flat_timing_3 the sign-off command and the project's flat timing on route
+run 7 (hold at FF). clock_line_1 and top_ir_1 have no row here, since they
+time a buffer line and a rebuilt grid.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
