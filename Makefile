@@ -6,6 +6,8 @@ export TMPDIR := /tmp
 
 BUILD ?= build
 THREADS ?= 4
+# threads of the sign-off runs and checks that run beside a flow stage
+SIGNOFF_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -65,14 +67,22 @@ slice_check_fails: $(BUILD)/encap_slice/5_place.odb
 # level, then the project's own checks. Every step runs, and the target fails
 # if any of them failed.
 signoff:
-	@status=0; \
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory slice_final THREADS=$(THREADS) || status=1; \
-	signoff run signoff/encap_slice.toml -j $(THREADS) || status=1; \
+	echo "signoff: the slice's sign-off runs beside the top's build, log in $(SIGNOFF_OUT)/encap_slice.log"; \
+	signoff run signoff/encap_slice.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/encap_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory top_final THREADS=$(THREADS) || status=1; \
+	wait $$slice || status=1; \
+	cat $(SIGNOFF_OUT)/encap_slice.log; \
+	echo "signoff: the own checks run beside the top's sign-off, log in $(SIGNOFF_OUT)/checks.log"; \
+	{ st=0; \
+	  $(MAKE) --no-print-directory checks checks_fail THREADS=$(SIGNOFF_THREADS) || st=1; \
+	  $(MAKE) --no-print-directory flat_timing flat_timing_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
+	  $(MAKE) --no-print-directory boundary_timing boundary_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
+	  exit $$st; } > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/encap_table.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks checks_fail THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory flat_timing flat_timing_fails THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory boundary_timing boundary_fails THREADS=$(THREADS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/checks.log; \
 	echo "signoff: finished, status $$status"; \
 	exit $$status
 

@@ -151,7 +151,7 @@ slice_back_env = $(slice_env) \
 # The trial global route must pass first, though the tree starts from the
 # placed database.
 $(SLICE_DIR)/7_cts.stamp: $(SLICE_DIR)/5_place.odb $(SLICE_DIR)/6_grt.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/clock_gates.tcl flow/slice_cts.tcl,'$(SLICE_CTS_BUFFERS)' $(SLICE_CTS_ROOT_BUFFER) '$(SLICE_CTS_ARGS)' $(SLICE_CLOCK_MIN_LAYER) $(SLICE_SRAM_EARLY_MIN_PS) $(SLICE_SRAM_EARLY_MAX_PS) $(SLICE_SRAM_EARLY_SLOW_MAX_PS) $(SLICE_SRAM_TRIES) $(SLICE_SRAM_TAP_BUFFER) $(SLICE_SRAM_CLOCK_BUFFER) $(SLICE_SETUP_MARGIN_PS) $(SLICE_HOLD_MARGIN_PS))
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/clock_gates.tcl flow/slice_cts.tcl,'$(SLICE_CTS_BUFFERS)' $(SLICE_CTS_ROOT_BUFFER) '$(SLICE_CTS_ARGS)' $(SLICE_CLOCK_MIN_LAYER) $(SLICE_SRAM_EARLY_MIN_PS) $(SLICE_SRAM_EARLY_MAX_PS) $(SLICE_SRAM_EARLY_SLOW_MAX_PS) $(SLICE_SRAM_TRIES) $(SLICE_SRAM_TAP_BUFFER) $(SLICE_SRAM_CLOCK_BUFFER) $(SLICE_SETUP_MARGIN_PS) $(SLICE_HOLD_MARGIN_PS) $(SLICE_LEAF_BUFFER) $(SLICE_LEAF_SPAN_UM) $(SLICE_LEAF_GROUP_UM))
 
 $(SLICE_DIR)/7_cts.odb: $(SLICE_DIR)/7_cts.stamp
 	@echo "slice: clock tree and repair"
@@ -159,6 +159,7 @@ $(SLICE_DIR)/7_cts.odb: $(SLICE_DIR)/7_cts.stamp
 	  SLICE_CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_SRAM_EARLY_MIN_PS=$(SLICE_SRAM_EARLY_MIN_PS) SLICE_SRAM_EARLY_MAX_PS=$(SLICE_SRAM_EARLY_MAX_PS) \
 	  SLICE_SRAM_EARLY_SLOW_MAX_PS=$(SLICE_SRAM_EARLY_SLOW_MAX_PS) SLICE_SRAM_TRIES=$(SLICE_SRAM_TRIES) \
 	  SLICE_SRAM_TAP_BUFFER=$(SLICE_SRAM_TAP_BUFFER) SLICE_SRAM_CLOCK_BUFFER=$(SLICE_SRAM_CLOCK_BUFFER) \
+	  SLICE_LEAF_BUFFER=$(SLICE_LEAF_BUFFER) SLICE_LEAF_SPAN_UM=$(SLICE_LEAF_SPAN_UM) SLICE_LEAF_GROUP_UM=$(SLICE_LEAF_GROUP_UM) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/7_cts.log flow/slice_cts.tcl
 
 # 8 global route, repair, detailed route

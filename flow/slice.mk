@@ -31,6 +31,11 @@ SLICE_MODES = func mbist
 SLICE_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 SLICE_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# Leaves of the sparse trees wider than this (half perimeter, um) are cut
+# into groups of at most the second figure, each with a buffer of its own
+SLICE_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
+SLICE_LEAF_SPAN_UM = 70
+SLICE_LEAF_GROUP_UM = 45
 SLICE_CLOCK_MIN_LAYER = M5
 SLICE_SRAM_EARLY_MIN_PS = 40
 SLICE_SRAM_EARLY_MAX_PS = 60
@@ -52,9 +57,11 @@ SLICE_ROUTE_HOLD_GATE_PS = 5
 SLICE_DROUTE_END_ITER = 30
 
 # timing ECO on the routed database
-SLICE_ECO_SETUP_MARGIN_PS = 10
-SLICE_ECO_HOLD_MARGIN_PS = 5
+# The ECO routes every net again, so its setup margin allows for the new
+# routes on top of the 10 ps first used.
+SLICE_ECO_SETUP_MARGIN_PS = 20
+SLICE_ECO_HOLD_MARGIN_PS = 8
 
-# final
-SLICE_FINAL_SOURCE = 8_route.odb
+# final, from the timing ECO on the routed database (8_route.odb without it)
+SLICE_FINAL_SOURCE = 8_eco.odb
 SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -48,6 +48,13 @@ foreach inst [$block getInsts] {
     error "cts: the tree builder copied a clock driver as [$inst getName]"
   }
 }
+
+# Split the wide leaves of the sparse trees, where the tree builder does
+# not cluster (split_leaves in flow/clock_gates.tcl)
+foreach row [split_leaves $block $::env(SLICE_LEAF_BUFFER) $::env(SLICE_LEAF_SPAN_UM) $::env(SLICE_LEAF_GROUP_UM)] {
+  lassign $row name count span groups worst
+  puts "cts: leaf $name, $count sinks over $span um, cut into $groups groups of at most $worst um"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion "cts: tree"

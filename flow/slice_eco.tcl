@@ -4,9 +4,6 @@ source flow/slice_libs.tcl
 source flow/read_sdc.tcl
 source flow/check_supply.tcl
 read_db $::env(DESIGN_DIR)/8_route.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILES)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
@@ -25,6 +22,16 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(DESIGN_DIR)/8_route.spef
 read_spef -corner slow $::env(DESIGN_DIR)/8_route.spef
 read_spef -corner fast $::env(DESIGN_DIR)/8_route.spef
+
+# The constraints are read on the extracted wires, as in the final report.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds when it is read: read before extraction, that
+# register came from unloaded clock wires, and the stage saw +18.3 ps on
+# the input bcast_kind[1] where the final report and sign-off saw -8.8
+# and -7.2 ps on the same database.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
 set before [slack_line "eco: extracted"]
 puts $before
 
@@ -59,8 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every net whose pins were added, resized or moved, so
-# that the router joins them again.
+# Count the nets whose pins were added, resized or moved.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -74,17 +80,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets with changed pins"
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 check_placement -verbose
 global_connect
 check_supply eco
+
+# Take the wires off every signal and clock net and route them all again
+# on the global routes. With only the changed nets' wires taken off, the
+# router found 4,204 nets broken that had kept theirs ('pin not visited',
+# then DRT-0206), and before that crashed after 'checkConnectivity break'
+# on input port nets (runs/slice_eco_1.rst).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires taken off $cleared nets"
 
 # Route the touched nets
 # The router can stop with DRT-1231 on a pin without an access point, on a
@@ -134,7 +152,7 @@ if {[file exists $reports/8_eco_drc.rpt]} {
 
 set handle [open $reports/8_eco.txt w]
 puts $handle $before
-puts $handle "eco: [dict size $touched] nets routed again"
+puts $handle "eco: [dict size $touched] nets with changed pins, $cleared nets routed again"
 puts $handle "eco: detailed route violations $violations"
 close $handle
 puts "eco: detailed route violations $violations"

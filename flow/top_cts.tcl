@@ -352,10 +352,15 @@ dict for {name mean} $means {
   }
 }
 set top_mean [expr {$top_sum / $top_count}]
+# The top's own taps may aim earlier than the slices by a lead, for the
+# extraction's lateness on the top's trees that this stage's estimate does
+# not see (flat timing on route run 7: the top's registers 44.3 ps after
+# the slices' mean at SS).
+set lead $::env(TOP_REGISTER_LEAD_PS)
 add_pad top $delay_buffer $::env(TOP_TRUNK_BUFFER)
 estimate_parasitics -placement
 set pad_delay [expr {max(1.0, [lindex [dict get [level_insertion $slices] slow top] 1] - $top_mean)}]
-set shared [expr {int(round(($target - $top_mean) / $pad_delay)) - 1}]
+set shared [expr {int(round(($target - $lead - $top_mean) / $pad_delay)) - 1}]
 for {set count 0} {$count < min($shared, $::env(TOP_PAD_LIMIT))} {incr count} {
   add_pad top $delay_buffer $::env(TOP_TRUNK_BUFFER)
 }
@@ -364,13 +369,13 @@ puts [format "cts: top tree delayed by %d pads of %.1f ps towards %.1f ps" [pad_
 # Trim each tap against the same target
 # A round adds as many pads as the lag surely needs, or takes one out
 # where a tap runs late, until every tap is within the tolerance.
-proc trim_taps {taps slices target tolerance} {
+proc trim_taps {taps slices target tolerance lead} {
   for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
     set means [tap_means $taps $slices]
     set changed 0
     dict for {name mean} $means {
-      set off [expr {$target - $mean}]
+      set off [expr {$target - ([string match u_slice* $name] ? 0.0 : $lead) - $mean}]
       if {$off > $tolerance / 2.0} {
         for {set count 0} {$count < max(1, int($off / $tolerance))} {incr count} {
           add_pad $name [dict get $taps $name]
@@ -386,7 +391,7 @@ proc trim_taps {taps slices target tolerance} {
   }
   return $means
 }
-set means [trim_taps $taps $slices $target $tolerance]
+set means [trim_taps $taps $slices $target $tolerance $lead]
 dict for {name mean} $means {
   puts [format "cts: tap %s has %d pad buffers, mean %.1f ps against %.1f" $name [pad_count $name] $mean $target]
 }
@@ -547,7 +552,7 @@ foreach buffer $sram_buffers inst $srams {
 
 # Trim the taps again
 # The SRAM clock buffers load the pad chains they hang on.
-set means [trim_taps $taps $slices $target $tolerance]
+set means [trim_taps $taps $slices $target $tolerance $lead]
 set pads [pad_count top]
 dict for {name mean} $means {
   incr pads [pad_count $name]

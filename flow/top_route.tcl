@@ -62,6 +62,21 @@ repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PERCENT)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+# Hold again in shift mode, where the SI paths are timed. With scan_en held
+# low they are not: route run 7's sign-off found hold -8.9 ps at FF on 38
+# SI pins between neighbouring u_vm_ctrl.slab_data flops, which this
+# repair on global routes saw at +15.1 ps or more. Those flops hang on
+# different clock gates, whose taps the extraction put up to 77 ps apart,
+# so the shift paths get a margin of their own over that 24 ps gap. A
+# buffer on an SI pin delays only the shift path. Shift mode differs from
+# func only in the periods and the held values, so reading func again
+# afterwards restores every func constraint.
+read_constraints $::env(SDC_SHIFT_FILES)
+set_propagated_clock [all_clocks]
+puts [slack_line "route: shift mode"]
+repair_timing -hold -hold_margin $::env(TOP_SHIFT_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+puts [slack_line "route: shift mode repaired"]
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
