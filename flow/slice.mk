@@ -62,6 +62,11 @@ SLICE_DROUTE_END_ITER = 30
 SLICE_ECO_SETUP_MARGIN_PS = 20
 SLICE_ECO_HOLD_MARGIN_PS = 8
 
-# final, from the timing ECO on the routed database (8_route.odb without it)
-SLICE_FINAL_SOURCE = 8_eco.odb
+# final, from the routed database
+# The timing ECO (8_eco.odb) repairs on the extracted wires and then routes
+# every net again on a global route of its own. On the build of commit
+# ecde1ac it took setup from +38.4 ps to -59.0 ps at SS: the new routes of
+# the north input bcast_valid gave its two wire buffers 68.6 and 96.1 ps
+# (runs/slice_eco_2.rst). The final database is therefore the routed one.
+SLICE_FINAL_SOURCE = 8_route.odb
 SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

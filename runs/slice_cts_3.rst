@@ -61,5 +61,33 @@ leaves split, groups of 45 um    238.4   268.7   303.4   65.0    0            61
 After repair the stage gives 233.9 to 304.4 ps at SS (70.5 ps spread)
 and 152.1 to 211.2 ps at FF, with +21.2 ps of setup and -0.5 ps of hold
 on placement parasitics (the build before: 233.9 to 298.8 ps, +26.6 ps
-and -0.5 ps). The split costs 5.6 ps at the latest register; the slew
-check at TT on the routed and extracted slice decides whether it holds.
+and -0.5 ps). The split costs 5.6 ps at the latest register on this
+estimate.
+
+Routed
+------
+
+The same build was routed and taken to its final database from the routed
+database (no ECO) in a scratch copy, and judged by the sign-off command's
+slack, clocks and electrical checks alone (run s5_split).
+
+=============================== ===================== =====================
+item                            slice_full_5          s5_split
+=============================== ===================== =====================
+clock pin slew, TT              120.3 ps, 87 pins     passes (at most 60 ps)
+port register skew, SS          36.3 ps (41.65)       passes
+setup, SS                       -7.2 ps               +37.6 ps
+hold, FF                        +3.8 ps               -1.9 ps
+signal slew over 320 ps, SS     2 pins, 331.2 ps      1 pin, 331.7 ps
+insertion, SS (flow's report)   229.1 to 297.9 ps     238.9 to 321.6 ps
+spread, SS                      68.8 ps               82.6 ps
+=============================== ===================== =====================
+
+The clock pin slew passes at every pin. The split costs more on the routed
+wires than the estimate showed: the latest registers now sit behind split
+leaves of the large gated trees, which the tree builder had clustered, such
+as ``clknet_leaf_19__08533_`` (20 sinks, its driver 70.8 um from the far
+group), where ``clksplit_17`` adds 41.1 ps at SS. Leaving the clustered
+trees' leaves alone would keep most of the 23.7 ps; that is not tried
+here. Hold and the slew pin are left to the timing ECO, which now runs
+before the final database.
