@@ -671,7 +671,11 @@ clock gate, and pad buffers delay each tap to the slices' mean register
 arrival. Clock nets that drive no register route on M5 to M7 with double
 spacing. The slice's tree uses SLVT buffers in clusters of at most 20
 sinks within 40 um, and each clock gate is moved to the middle of its
-registers before the tree is built. Flip-flops are LVT.
+registers before the tree is built. The tree builder clusters only trees
+of more than 200 sinks, so after it every leaf whose driver and registers
+span more than 70 um gets a buffer at the centre of each group of its
+registers within 45 um, and the long wire then drives no register and
+routes on the clock layers. Flip-flops are LVT.
 
 The insertion budget at SS follows from the routed and extracted buffer
 line of run clock_line_1, 26 ps per 100 um on M6, over the 850 um from the

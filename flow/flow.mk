@@ -184,6 +184,17 @@ $(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/8_eco.stamp
 	  SLICE_DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_eco.log flow/slice_eco.tcl
 
+# 8s threshold voltage swaps on the routed database, no new routing, used
+# when SLICE_FINAL_SOURCE names it
+$(SLICE_DIR)/8_swap.stamp: $(SLICE_DIR)/8_route.odb FORCE
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/slice_swap.tcl,$(SLICE_SWAP_SETUP_MARGIN_PS) $(SLICE_SWAP_HOLD_MARGIN_PS))
+
+$(SLICE_DIR)/8_swap.odb: $(SLICE_DIR)/8_swap.stamp
+	@echo "slice: threshold voltage swaps"
+	@$(slice_back_env) SLICE_SWAP_SETUP_MARGIN_PS=$(SLICE_SWAP_SETUP_MARGIN_PS) \
+	  SLICE_SWAP_HOLD_MARGIN_PS=$(SLICE_SWAP_HOLD_MARGIN_PS) \
+	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_swap.log flow/slice_swap.tcl
+
 # 9 fill, final database, netlist and parasitics
 $(SLICE_DIR)/9_final.stamp: $(SLICE_DIR)/$(SLICE_FINAL_SOURCE) FORCE
 	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/slice_clock.tcl flow/slice_final.tcl,'$(SLICE_FILL_CELLS)')
@@ -246,13 +257,14 @@ slice_grt: $(SLICE_DIR)/6_grt.odb
 slice_cts: $(SLICE_DIR)/7_cts.odb
 slice_route: $(SLICE_DIR)/8_route.odb
 slice_eco: $(SLICE_DIR)/8_eco.odb
+slice_swap: $(SLICE_DIR)/8_swap.odb
 slice_final: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 slice_gds: $(SLICE_DIR)/6_final.gds
 slice_handoff: $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 place: slice_place
 
 .PHONY: slice_synth slice_floorplan slice_pdn slice_scan slice_place slice_grt slice_check slice_image place FORCE
-.PHONY: slice_cts slice_route slice_eco slice_final slice_gds slice_handoff slice_route_image
+.PHONY: slice_cts slice_route slice_eco slice_swap slice_final slice_gds slice_handoff slice_route_image
 FORCE:
 
 -include flow/flow_top.mk

@@ -62,6 +62,11 @@ SLICE_DROUTE_END_ITER = 30
 SLICE_ECO_SETUP_MARGIN_PS = 20
 SLICE_ECO_HOLD_MARGIN_PS = 8
 
+# threshold voltage swaps on the routed database: the setup margin kept on
+# a path whose cell slows for hold, and the hold margin sought, ps
+SLICE_SWAP_SETUP_MARGIN_PS = 15
+SLICE_SWAP_HOLD_MARGIN_PS = 3
+
 # final, from the routed database
 # The timing ECO (8_eco.odb) repairs on the extracted wires and then routes
 # every net again on a global route of its own. On the build of commit

@@ -39,6 +39,10 @@ slice_signoff_3, full_5     sign-off   -7.2      -13.2      +3.8    0         0 
 top_route_4, run 7          detailed   +2.0      0          -8.9    0         0     --
 top_signoff_4               sign-off   +1.0      0          -8.9    0         0     2,757
 flat_timing_3               flat       +19.1     0          -8.9    --        --    --
+slice_cts_3                 clock      +21.2     0          -0.5    --        --    --
+slice_cts_3, s5_split       sign-off   +37.6     0          -1.9    --        --    --
+slice_eco_2                 detailed   -59.0     -187.5     +7.3    0         0     --
+top_route_5, trial          global     -23.8     -164.5     +5.3    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -61,6 +65,14 @@ flow's final report on its own extraction, and top_signoff_4 and
 flat_timing_3 the sign-off command and the project's flat timing on route
 run 7 (hold at FF). clock_line_1 and top_ir_1 have no row here, since they
 time a buffer line and a rebuilt grid.
+
+The last four rows come from the round of commits ecde1ac and 4f367fb.
+slice_cts_3 is the clock stage's estimate with the wide leaves split, and
+s5_split the sign-off command's slack, clocks and electrical checks alone
+on that slice routed (its clock pin slew passes). slice_eco_2 is the final
+report on the timing ECO's database, which routes every net again.
+top_route_5 is the shift-mode hold trial on route run 7's global routes,
+with func figures after it.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
