@@ -79,16 +79,18 @@ buffer input and no wire. The sign-off constraints drive ``clk`` from
 west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, delayed with pad buffers to the
 slices' mean register arrival. The figures below are the flow's final
-report on its own extraction (route run 7).
+report on its own extraction, in ``make signoff`` at commit 4f367fb
+(runs/make_signoff_1.rst); flat timing of the same databases gives 657.7 ps
+of insertion and 103.8 ps of skew at SS.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          316.5 to 322.2   228.8 to 234.1
-to the slices' registers           545.6 to 620.1   380.2 to 431.6
-to the top's registers             579.6 to 669.9   403.6 to 467.3
-insertion delay, both levels       669.9            467.3
-skew, both levels                  124.3            87.1
+to each slice's clock pin          322.8 to 332.9   234.0 to 243.7
+to the slices' registers           561.7 to 654.5   393.5 to 454.3
+to the top's registers             606.9 to 657.7   413.4 to 445.2
+insertion delay, both levels       657.7            454.3
+skew, both levels                  96.0             60.8
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks

@@ -43,6 +43,10 @@ slice_cts_3                 clock      +21.2     0          -0.5    --        --
 slice_cts_3, s5_split       sign-off   +37.6     0          -1.9    --        --    --
 slice_eco_2                 detailed   -59.0     -187.5     +7.3    0         0     --
 top_route_5, trial          global     -23.8     -164.5     +5.3    --        --    --
+top_clock_2, t9             flat       -28.6     -104.9     +0.3    --        --    --
+make_signoff_1, slice       sign-off   +37.6     0          -1.9    0         0     3,041
+make_signoff_1, top         sign-off   -11.6     -11.6      +0.7    0         0     2,840
+make_signoff_1, flat        flat       -11.6     -11.6      -1.9    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -66,13 +70,17 @@ flat_timing_3 the sign-off command and the project's flat timing on route
 run 7 (hold at FF). clock_line_1 and top_ir_1 have no row here, since they
 time a buffer line and a rebuilt grid.
 
-The last four rows come from the round of commits ecde1ac and 4f367fb.
+The rows from slice_cts_3 on come from the round of commits ecde1ac and
+4f367fb.
 slice_cts_3 is the clock stage's estimate with the wide leaves split, and
 s5_split the sign-off command's slack, clocks and electrical checks alone
 on that slice routed (its clock pin slew passes). slice_eco_2 is the final
 report on the timing ECO's database, which routes every net again.
 top_route_5 is the shift-mode hold trial on route run 7's global routes,
-with func figures after it.
+with func figures after it. top_clock_2 is flat timing of route run 7's
+top rebuilt with its taps aimed 44 ps ahead (hold at FF). The
+make_signoff_1 rows are the one-command build at commit 4f367fb: both
+levels' sign-off runs (hold at their worst corner) and its flat timing.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

@@ -1,0 +1,33 @@
+Top clock 2: the top's taps aimed ahead of the slices
+=====================================================
+
+In flat timing of route run 7 the top's registers came out 44.3 ps after
+the slices' mean at SS (627.1 against 582.8 ps), where the clock stage had
+put them within 2 ps of it on its estimate. The top's own spread (90.3 ps)
+and that offset made the skew across both levels 132.5 ps.
+
+``TOP_REGISTER_LEAD_PS`` (flow/top_cts.tcl) makes the top's own taps and
+its shared pad line aim that much before the slices' mean. It is 0 in the
+flow. One trial (scratch run t9) rebuilt route run 7's top from its placed
+database with a lead of 44 ps and the flow of commit 4f367fb (so with the
+shift-mode hold repair of runs/top_route_5.rst), on route run 7's slice.
+
+============================== ================ ================ ================
+flat timing, SS                route run 7      t9, lead 44 ps   make signoff,
+                                                                 4f367fb, lead 0
+============================== ================ ================ ================
+top registers                  579.6 to 669.9   536.8 to 603.4   606.9 to 657.7
+slices' registers              537.4 to 612.0   539.7 to 613.8   553.9 to 646.7
+insertion, both levels         669.9            613.8            657.7
+skew, both levels              132.5            77.0             103.8
+setup                          +19.1            -28.6            -11.6
+hold, FF                       -8.9             +0.3             -1.9
+============================== ================ ================ ================
+
+The last column is a different slice (its wide clock leaves split,
+runs/slice_cts_3.rst) and is given for reference. The lead met the skew
+target and took 56 ps off the insertion delay, and cost 48 ps of setup;
+the worst path of t9 is the register port's crossing from
+``u_vm_ctrl.core_up`` to ``u_reg_port.u_up_sync.first``, bounded by
+``set_max_delay -ignore_clock_latency``. It is not taken into the flow in
+this round: a build with it needs those paths repaired first.
