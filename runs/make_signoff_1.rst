@@ -19,7 +19,8 @@ Results
 ========================== ======================================== =========================================
 check                      slice (build/signoff/encap_slice)        top (build/signoff/encap_table)
 ========================== ======================================== =========================================
-verdict                    SIGNOFF OPEN: slack, electrical, record  see below
+verdict                    SIGNOFF OPEN: slack, electrical, record  SIGNOFF OPEN (rerun): slack, levels,
+                                                                    mutants, record
 setup, SS                  +37.6 ps                                 -11.6 ps, 1 endpoint (u_vm_retire count)
 hold                       -1.9 ps at FF, 2 SRAM data inputs        +0.7 ps
 clock pin slew, TT         42.4 ps (at most 60)                     passes
@@ -36,8 +37,10 @@ ended SIGNOFF FAIL: it read the pending file before the row
 ``encap_table:macros`` was taken out, and that check now passes, so the
 row had nothing to fail under. Everything else failed only under its
 pending row. The top's sign-off was run again on the same build with the
-pending file of commit 9390959 (build/signoff/encap_table); its verdict is
-in the README.
+pending file of commit 9390959 (build/signoff/encap_table): SIGNOFF OPEN,
+25 checks passed, open on mutants, slack, levels and record.
+``signoff run --release`` on the slice (build/signoff/slice_release)
+fails on slack, electrical and record.
 
 Flat timing (``make flat_timing``, both netlists linked):
 
