@@ -8,6 +8,9 @@ BUILD ?= build
 THREADS ?= 4
 # threads of the sign-off runs and checks that run beside a flow stage
 SIGNOFF_THREADS ?= 4
+# flags of the slice's whole sign-off run in make signoff: --record writes
+# the slice's figures to runs/signoff.csv, which is then committed
+SIGNOFF_SLICE_FLAGS ?= --record
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -70,7 +73,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	$(MAKE) --no-print-directory slice_final THREADS=$(THREADS) || status=1; \
 	echo "signoff: the slice's sign-off runs beside the top's build, log in $(SIGNOFF_OUT)/encap_slice.log"; \
-	signoff run signoff/encap_slice.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/encap_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/encap_slice.toml $(SIGNOFF_SLICE_FLAGS) -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/encap_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory top_final THREADS=$(THREADS) || status=1; \
 	wait $$slice || status=1; \
 	cat $(SIGNOFF_OUT)/encap_slice.log; \

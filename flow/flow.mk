@@ -187,7 +187,7 @@ $(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/8_eco.stamp
 # 8s threshold voltage swaps on the routed database, no new routing, used
 # when SLICE_FINAL_SOURCE names it
 $(SLICE_DIR)/8_swap.stamp: $(SLICE_DIR)/8_route.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/slice_swap.tcl,$(SLICE_SWAP_SETUP_MARGIN_PS) $(SLICE_SWAP_HOLD_MARGIN_PS))
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/swap_procs.tcl flow/slice_swap.tcl,$(SLICE_SWAP_SETUP_MARGIN_PS) $(SLICE_SWAP_HOLD_MARGIN_PS))
 
 $(SLICE_DIR)/8_swap.odb: $(SLICE_DIR)/8_swap.stamp
 	@echo "slice: threshold voltage swaps"

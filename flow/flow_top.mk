@@ -204,7 +204,12 @@ TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 TOP_PAD_LIMIT = 40
 TOP_BALANCE_PS = 24
 # how much earlier than the slices' registers the top's own taps aim, ps
-TOP_REGISTER_LEAD_PS = 0
+# In flat timing of make signoff at commit 4f367fb the top's registers came
+# out 34.0 ps after the slices' mean at SS (628.8 against 594.8 ps), on a
+# tree balanced with no lead; the top's own spread (50.8 ps) then fits
+# inside the slices' (553.9 to 646.7 ps). A lead of 44 ps on route run 7
+# moved the top's mean by 47.2 ps (runs/top_clock_2.rst).
+TOP_REGISTER_LEAD_PS = 34
 TOP_SRAM_EARLY_MIN_PS = 40
 TOP_SRAM_EARLY_MAX_PS = 60
 TOP_SRAM_TRIES = 4
@@ -217,6 +222,10 @@ TOP_HOLD_MARGIN_PS = 15
 # shift mode's hold margin at global route, over the 24 ps that route run 7
 # lost on its SI paths between the global routes and the extraction
 TOP_SHIFT_HOLD_MARGIN_PS = 40
+# the buffer put on an SI pin per round of the shift-mode hold repair, and
+# the rounds allowed
+TOP_SHIFT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+TOP_SHIFT_HOLD_ROUNDS = 8
 # The second run's sign-off, with a margin of 25%, still found 21 pins over
 # 320 ps at SS on the extracted wires, up to 370 ps: 16% past the limit.
 TOP_SLEW_MARGIN_PERCENT = 40
@@ -229,6 +238,13 @@ TOP_DECAP_BIN_UM = 10
 TOP_DECAP_MAX_DENSITY = 0.5
 TOP_DROUTE_END_ITER = 30
 TOP_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# threshold voltage swaps on the routed top (flow/top_swap.tcl): the hold
+# margin kept at FF on a path whose cells speed up for setup, and the setup
+# margin sought at SS, ps
+TOP_SWAP_SETUP_MARGIN_PS = 5
+TOP_SWAP_HOLD_MARGIN_PS = 3
+# final, from the swapped database
+TOP_FINAL_SOURCE = 8_swap.odb
 TOP_SLICE_INSERTION ?= $(SLICE_DIR)/reports/9_final.txt
 TOP_BACK_STAMP = $(TOP_SLICE_INSERTION) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(call top_sdc,func) flow/top_libs.tcl flow/read_sdc.tcl flow/top_common.tcl flow/top_clock.tcl flow/clock_gates.tcl
 
@@ -257,10 +273,11 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 
 # 8 global route and repair, then decap and detailed route
 $(TOP_DIR)/8_1_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
-	$(call input_stamp,$< $(TOP_BACK_STAMP) $(call top_sdc,shift) flow/top_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_SLEW_MARGIN_PERCENT) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_SHIFT_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	$(call input_stamp,$< $(TOP_BACK_STAMP) $(call top_sdc,shift) flow/top_route.tcl,$(TOP_LAYER_ADJUSTMENT) $(TOP_SLEW_MARGIN_PERCENT) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_SHIFT_HOLD_MARGIN_PS) $(TOP_SHIFT_HOLD_BUFFER) $(TOP_SHIFT_HOLD_ROUNDS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/8_1_grt.odb: $(TOP_DIR)/8_1_grt.stamp
 	$(top_back_env) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SHIFT_HOLD_MARGIN_PS=$(TOP_SHIFT_HOLD_MARGIN_PS) \
+	  TOP_SHIFT_HOLD_BUFFER=$(TOP_SHIFT_HOLD_BUFFER) TOP_SHIFT_HOLD_ROUNDS=$(TOP_SHIFT_HOLD_ROUNDS) \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_1_grt.log flow/top_route.tcl
 
 $(TOP_DIR)/8_route.stamp: $(TOP_DIR)/8_1_grt.odb FORCE
@@ -273,12 +290,21 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	  TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_2_detail.log flow/top_detail.tcl
 
+# 8s threshold voltage swaps on the routed database, no new routing, used
+# when TOP_FINAL_SOURCE names it
+$(TOP_DIR)/8_swap.stamp: $(TOP_DIR)/8_route.odb FORCE
+	$(call input_stamp,$< $(TOP_BACK_STAMP) $(call top_sdc,shift) flow/swap_procs.tcl flow/top_swap.tcl,$(TOP_SWAP_SETUP_MARGIN_PS) $(TOP_SWAP_HOLD_MARGIN_PS))
+
+$(TOP_DIR)/8_swap.odb: $(TOP_DIR)/8_swap.stamp
+	$(top_back_env) TOP_SWAP_SETUP_MARGIN_PS=$(TOP_SWAP_SETUP_MARGIN_PS) TOP_SWAP_HOLD_MARGIN_PS=$(TOP_SWAP_HOLD_MARGIN_PS) \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_swap.log flow/top_swap.tcl
+
 # 9 fill, final database, netlist and parasitics
-$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb FORCE
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE) FORCE
 	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_final.tcl,'$(TOP_FILL_CELLS)')
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.stamp
-	$(top_back_env) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
+	$(top_back_env) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" FINAL_SOURCE=$(TOP_FINAL_SOURCE) \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/9_final.log flow/top_final.tcl
 
 # GDS from the final DEF, the kit's cell layouts and the routed slice
@@ -370,6 +396,7 @@ top_place: $(TOP_DIR)/5_place.odb $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports
 top_image: runs/encap_table_place.png
 top_cts: $(TOP_DIR)/7_cts.odb
 top_route: $(TOP_DIR)/8_route.odb
+top_swap: $(TOP_DIR)/8_swap.odb
 top_final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 top_route_image: runs/encap_table_route.png
 place: top_place
@@ -409,4 +436,4 @@ boundary_fails: $(BOUNDARY_DIR)/view_slow.txt
 	  echo "boundary_fails: passed a report with one pin 20 ps off"; exit 1; fi
 	@echo "boundary_fails: failed as expected"
 
-.PHONY: boundary_timing boundary_fails top_cts top_route top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation
+.PHONY: boundary_timing boundary_fails top_cts top_route top_swap top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation

@@ -72,6 +72,10 @@ SLICE_SWAP_HOLD_MARGIN_PS = 3
 # every net again on a global route of its own. On the build of commit
 # ecde1ac it took setup from +38.4 ps to -59.0 ps at SS: the new routes of
 # the north input bcast_valid gave its two wire buffers 68.6 and 96.1 ps
-# (runs/slice_eco_2.rst). The final database is therefore the routed one.
-SLICE_FINAL_SOURCE = 8_route.odb
+# (runs/slice_eco_2.rst). The final database therefore comes from the
+# routed one by threshold voltage swaps alone (8_swap.odb), which keep every
+# wire: on the routed database of commit 4f367fb they took hold from -1.9
+# to +2.6 ps at FF and cleared the last slew pin, with setup unchanged
+# (runs/slice_swap_1.rst).
+SLICE_FINAL_SOURCE = 8_swap.odb
 SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

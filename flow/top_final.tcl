@@ -4,7 +4,7 @@ source flow/top_libs.tcl
 source flow/read_sdc.tcl
 source flow/top_common.tcl
 source flow/top_clock.tcl
-read_db $::env(DESIGN_DIR)/8_route.odb
+read_db $::env(DESIGN_DIR)/$::env(FINAL_SOURCE)
 set block [ord::get_db_block]
 set reports $::env(DESIGN_DIR)/reports
 

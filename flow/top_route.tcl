@@ -67,14 +67,62 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env
 # SI pins between neighbouring u_vm_ctrl.slab_data flops, which this
 # repair on global routes saw at +15.1 ps or more. Those flops hang on
 # different clock gates, whose taps the extraction put up to 77 ps apart,
-# so the shift paths get a margin of their own over that 24 ps gap. A
-# buffer on an SI pin delays only the shift path. Shift mode differs from
-# func only in the periods and the held values, so reading func again
-# afterwards restores every func constraint.
+# so the shift paths get a margin of their own over that 24 ps gap.
+# Shift mode differs from func only in the periods and the held values, so
+# reading func again afterwards restores every func constraint.
+#
+# The buffers go on the SI pins themselves. The stock hold repair puts its
+# buffer at the driver where the driver has one load, and in shift mode it
+# cannot see func setup: on the build of commit 4f367fb it placed
+# hold14033 between u_vm_retire.g_count[3].value[0]'s output and the whole
+# counter, which took func setup from -8.8 to -38.4 ps here and left
+# -11.6 ps at sign-off. A buffer on an SI pin delays only the shift path.
+# The stock repair then runs for the endpoints that are not SI pins, at
+# the func margin, which those already have from the func repair.
 read_constraints $::env(SDC_SHIFT_FILES)
 set_propagated_clock [all_clocks]
 puts [slack_line "route: shift mode"]
-repair_timing -hold -hold_margin $::env(TOP_SHIFT_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
+
+# SI pins under a hold margin in the present mode, worst first
+proc si_hold_pins {margin_ps} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin_ps] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend found [list [get_full_name $pin] [get_property $path slack]]
+    }
+  }
+  return $found
+}
+
+# One buffer on each SI pin under the margin per round, placed at its flop
+proc repair_si_hold {margin_ps buffer rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [si_hold_pins $margin_ps]
+    if {![llength $pins]} {
+      break
+    }
+    foreach entry $pins {
+      set name [lindex $entry 0]
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name shift_hold_$count -net_name shift_hold_net_$count
+      incr count
+    }
+    puts [format "route: shift hold round %d: %d SI pins under %s ps" $round [llength $pins] $margin_ps]
+  }
+  set left [llength [si_hold_pins $margin_ps]]
+  puts [format "route: shift hold: %d buffers on SI pins, %d SI pins left under %s ps" $count $left $margin_ps]
+  return $count
+}
+repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 puts [slack_line "route: shift mode repaired"]
 read_constraints $::env(SDC_FILES)

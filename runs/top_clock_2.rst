@@ -26,8 +26,16 @@ hold, FF                       -8.9             +0.3             -1.9
 
 The last column is a different slice (its wide clock leaves split,
 runs/slice_cts_3.rst) and is given for reference. The lead met the skew
-target and took 56 ps off the insertion delay, and cost 48 ps of setup;
-the worst path of t9 is the register port's crossing from
-``u_vm_ctrl.core_up`` to ``u_reg_port.u_up_sync.first``, bounded by
-``set_max_delay -ignore_clock_latency``. It is not taken into the flow in
-this round: a build with it needs those paths repaired first.
+target and took 56 ps off the insertion delay.
+
+Correction to this record's first version, which named the register
+port's crossing from ``u_vm_ctrl.core_up`` as t9's worst path: that path
+heads the report's path-delay group with +395.6 ps. t9's worst path
+(-28.6 ps, build/flat_timing/func_slow.txt of t9) is the input
+``resolve3_req_valid`` into the clock gate ``u_slice3/_19050_/ENA``. Both
+ends of it are outside the lead: the input is launched at the mean
+arrival of all registers (584.6 ps), and the gate is clocked by route run
+7's slice tree at 419.3 ps. On make signoff's build at 4f367fb, whose
+slice has its leaves split, the same path has +26.9 ps. The 48 ps of
+setup that t9 lost against route run 7 is therefore not the lead's cost;
+its cause in t9's repair of that input was not traced.
