@@ -47,6 +47,8 @@ top_clock_2, t9             flat       -28.6     -104.9     +0.3    --        --
 make_signoff_1, slice       sign-off   +37.6     0          -1.9    0         0     3,041
 make_signoff_1, top         sign-off   -11.6     -11.6      +0.7    0         0     2,840
 make_signoff_1, flat        flat       -11.6     -11.6      -1.9    --        --    --
+top_route_6, e6             global     -23.6     -90.6      +3.3    0         --    --
+top_swap_1, e7              sign-off   +15.5     0          +3.1    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -81,6 +83,12 @@ with func figures after it. top_clock_2 is flat timing of route run 7's
 top rebuilt with its taps aimed 44 ps ahead (hold at FF). The
 make_signoff_1 rows are the one-command build at commit 4f367fb: both
 levels' sign-off runs (hold at their worst corner) and its flat timing.
+
+top_route_6 is the route stage's global route and repair on make_signoff_1's
+clock tree database with the shift-mode hold buffers on the SI pins, and
+top_swap_1 the sign-off command's slack, clocks and electrical checks on
+make_signoff_1's routed top after the swap stage (hold at its worst
+corner).
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
