@@ -293,11 +293,13 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 # 8s threshold voltage swaps on the routed database, no new routing, used
 # when TOP_FINAL_SOURCE names it
 $(TOP_DIR)/8_swap.stamp: $(TOP_DIR)/8_route.odb FORCE
-	$(call input_stamp,$< $(TOP_BACK_STAMP) $(call top_sdc,shift) flow/swap_procs.tcl flow/top_swap.tcl,$(TOP_SWAP_SETUP_MARGIN_PS) $(TOP_SWAP_HOLD_MARGIN_PS))
+	$(call input_stamp,$< $(TOP_BACK_STAMP) $(call top_sdc,shift) flow/swap_procs.tcl flow/top_swap.tcl flow/swap_apply.tcl,$(TOP_SWAP_SETUP_MARGIN_PS) $(TOP_SWAP_HOLD_MARGIN_PS))
 
 $(TOP_DIR)/8_swap.odb: $(TOP_DIR)/8_swap.stamp
 	$(top_back_env) TOP_SWAP_SETUP_MARGIN_PS=$(TOP_SWAP_SETUP_MARGIN_PS) TOP_SWAP_HOLD_MARGIN_PS=$(TOP_SWAP_HOLD_MARGIN_PS) \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_swap.log flow/top_swap.tcl
+	SWAP_SOURCE=$(TOP_DIR)/8_route.odb SWAP_CELLS=$(TOP_DIR)/8_swap_cells.txt SWAP_OUTPUT=$@ \
+	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_swap_apply.log flow/swap_apply.tcl
 
 # 9 fill, final database, netlist and parasitics
 $(TOP_DIR)/9_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE) FORCE

@@ -33,7 +33,7 @@ puts $before
 set swaps [swap_hold $setup_margin $hold_margin]
 lappend swaps {*}[swap_slew]
 lassign [swap_report $reports/8_swap.txt $before $swaps] after left
-write_db $::env(DESIGN_DIR)/8_swap.odb
+write_swap_list $::env(DESIGN_DIR)/8_swap_cells.txt
 if {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0 || $left} {
   error "swap: misses left after the swaps ($after, $left slew pins)"
 }

@@ -32,7 +32,22 @@ proc swap_flavour {inst map} {
     return 0
   }
   $inst swapMaster $master
+  dict set ::swap_touched [$inst getName] 1
   return 1
+}
+
+# Write each swapped instance with its final master
+# Extraction drops the router's patches from the session's database, so
+# the swaps are applied to the routed database in a session of its own
+# (flow/swap_apply.tcl) rather than written from this one.
+set ::swap_touched {}
+proc write_swap_list {file} {
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  foreach name [lsort [dict keys $::swap_touched]] {
+    puts $handle "$name [[[$block findInst $name] getMaster] getName]"
+  }
+  close $handle
 }
 
 # Registers and clock gates keep their flavour: the flow chose it with the

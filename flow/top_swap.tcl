@@ -56,7 +56,7 @@ puts $handle $shift
 close $handle
 set shift_hold [sta::worst_slack_cmd min]
 
-write_db $::env(DESIGN_DIR)/8_swap.odb
+write_swap_list $::env(DESIGN_DIR)/8_swap_cells.txt
 if {$func_setup < 0 || $func_hold < 0 || $shift_hold < 0 || $left} {
   puts "swap: misses left after the swaps ($after; $shift; $left slew pins)"
 }
