@@ -105,20 +105,30 @@ proc swap_hold {setup_margin hold_margin} {
         if {[dict exists $seen [get_full_name $inst]]} {
           break
         }
-        if {[swap_sequential [get_property $inst ref_name]]} {
+        set master [get_property $inst ref_name]
+        set register [expr {[string match SDF* $master] || [string match DFF* $master]}]
+        if {[swap_sequential $master] && !$register} {
           break
         }
         if {[get_property $pin direction] ne "output"} {
           continue
         }
+        # A launch register is the last cell tried: a slower flavour only
+        # lengthens its clock-to-output.
         set odb [sta::sta_to_db_inst $inst]
         set old [[$odb getMaster] getName]
         if {![swap_flavour $odb $::swap_slower]} {
+          if {$register} {
+            break
+          }
           continue
         }
         set worst [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0] slack]
         if {$worst eq "" || $worst < $setup_margin} {
           $odb swapMaster [[ord::get_db] findMaster $old]
+          if {$register} {
+            break
+          }
           continue
         }
         dict set seen [get_full_name $inst] 1
