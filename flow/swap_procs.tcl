@@ -87,8 +87,9 @@ proc path_pin_names {paths} {
 
 # Hold at the fast corner: for each miss, the data path cell nearest the
 # endpoint goes to the next slower flavour while the paths through it keep
-# the setup margin at the slow corner. Returns the swaps made.
-proc swap_hold {setup_margin hold_margin} {
+# the setup margin at the slow corner, and with registers set, the launch
+# register where no other cell can go. Returns the swaps made.
+proc swap_hold {setup_margin hold_margin {registers 0}} {
   set swaps {}
   for {set round 0} {$round < 4} {incr round} {
     set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max $hold_margin]
@@ -106,15 +107,15 @@ proc swap_hold {setup_margin hold_margin} {
           break
         }
         set master [get_property $inst ref_name]
-        set register [expr {[string match SDF* $master] || [string match DFF* $master]}]
+        set register [expr {$registers && ([string match SDF* $master] || [string match DFF* $master])}]
         if {[swap_sequential $master] && !$register} {
           break
         }
         if {[get_property $pin direction] ne "output"} {
           continue
         }
-        # A launch register is the last cell tried: a slower flavour only
-        # lengthens its clock-to-output.
+        # Where registers are allowed, a launch register is the last cell
+        # tried: a slower flavour only lengthens its clock-to-output.
         set odb [sta::sta_to_db_inst $inst]
         set old [[$odb getMaster] getName]
         if {![swap_flavour $odb $::swap_slower]} {

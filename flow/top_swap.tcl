@@ -8,7 +8,8 @@
 #   of the path to the next faster flavour (R to L, L to SL) while the
 #   paths through each keep the hold margin at the fast corner;
 # - for each hold miss at the fast corner, swaps the data path cell nearest
-#   the endpoint to the next slower flavour while setup keeps its margin;
+#   the endpoint to the next slower flavour while setup keeps its margin,
+#   or else the launch register;
 # - for each pin over its slew limit, swaps the net's driver to the next
 #   faster flavour.
 # Swaps keep every wire, so no routing follows. Shift mode is timed last,
@@ -40,7 +41,7 @@ set hold_margin $::env(TOP_SWAP_HOLD_MARGIN_PS)
 set before [slack_line "swap: extracted"]
 puts $before
 set swaps [swap_setup $setup_margin $hold_margin]
-lappend swaps {*}[swap_hold $setup_margin $hold_margin]
+lappend swaps {*}[swap_hold $setup_margin $hold_margin 1]
 lappend swaps {*}[swap_slew]
 lassign [swap_report $reports/8_swap.txt $before $swaps] after left
 set func_setup [sta::worst_slack_cmd max]

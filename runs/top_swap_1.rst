@@ -44,3 +44,25 @@ Nine cells went faster on the counter path (four ``MAJx2``, ``AO211x2``,
 The slack check failed only on its stale pending row, which then came
 out. The GDS was not written in the trial, so DRC and LVS on a swapped
 top are left to the next make signoff.
+
+Later fixes
+-----------
+
+Two faults showed in make signoff at commit 7d45316 (runs/make_signoff_2.rst):
+
+- The stage wrote its database from the session that it had extracted,
+  and extraction drops the router's patches. The slice's sign-off then
+  failed routing, DRC and LVS (41,325 patch shapes missing from its
+  DEF). The stage now writes a list of the swapped instances, and
+  ``flow/swap_apply.tcl`` applies it to the routed database read fresh;
+  its DEF then differs from the routed one only in the swapped masters.
+  The trial above judged timing only and could not see this.
+- On the top of that build the combinational swaps left hold at -4.9 ps
+  at FF, on paths whose cells were all R already (``u_vm_ctrl.bind_id[2]``
+  to the SI of ``u_reg_block.stage_addr[1]``, launch at 346.1 ps and
+  capture at 417.3 ps). A hold miss now swaps its launch register to a
+  slower flavour as the last resort, with the same setup check. On that
+  routed top (scratch run e9) hold went to +2.1 ps with setup +8.8 ps
+  unchanged, with 35 instances swapped: 25 launch registers (SDFHx1,
+  L to R), five BUFx6f, four AO22x1 and one AND4x1.
+
