@@ -49,6 +49,9 @@ make_signoff_1, top         sign-off   -11.6     -11.6      +0.7    0         0 
 make_signoff_1, flat        flat       -11.6     -11.6      -1.9    --        --    --
 top_route_6, e6             global     -23.6     -90.6      +3.3    0         --    --
 top_swap_1, e7              sign-off   +15.5     0          +3.1    --        --    --
+make_signoff_2, slice       sign-off   +37.6     0          +2.6    0         0     3,041
+make_signoff_2, top         sign-off   +8.8      0          +1.3    0         0     2,817
+make_signoff_2, flat        flat       +8.8      0          +1.3    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -88,7 +91,7 @@ top_route_6 is the route stage's global route and repair on make_signoff_1's
 clock tree database with the shift-mode hold buffers on the SI pins, and
 top_swap_1 the sign-off command's slack, clocks and electrical checks on
 make_signoff_1's routed top after the swap stage (hold at its worst
-corner).
+corner). The make_signoff_2 rows are the build at commit cab5e18.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

@@ -1,0 +1,18 @@
+name,figure,value
+encap_slice,bench_fetch_latency,5
+encap_slice,bench_fetch_mpps,1194
+encap_slice,bench_mbist_cycles,13469
+encap_slice,bench_resolve_latency,4
+encap_slice,bench_resolve_mpps,1197.7
+encap_slice,cell_area_um2,3041.49
+encap_slice,core_area_um2,18557.4
+encap_slice,die_area_um2,19179.1
+encap_slice,excepted_endpoints,0
+encap_slice,exceptions,8
+encap_slice,hold_slack_ns,0.002561
+encap_slice,period_ns,0.833
+encap_slice,power_mw,68.5753
+encap_slice,setup_slack_ns,0.03755
+encap_slice,synth_cells,16688
+encap_slice,timed_endpoints,29152
+encap_slice,wire_length_um,228140
