@@ -218,10 +218,17 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/slice_gds.py
 	@mv $(@:.gds=.tmp.gds) $@
 
 # 10 abstract and timing views for the top, one corner a session
+# Slews at the slice pins, ps: the clock pin's is the top tap's at SS
+# (24.2 to 24.7 ps on the routed top of make signoff at commit cab5e18),
+# and the views hold the top to the data inputs' limit, at which their
+# setup arcs are taken, and to the kit's 320 ps on the outputs.
 SLICE_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
+SLICE_VIEW_CLK_SLEW_PS = 25
+SLICE_VIEW_INPUT_SLEW_LIMIT_PS = 150
+SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS = 320
 slice_view_libs = $(KIT_LIBS_$(1)) $(call macro_libs,$(SLICE_MACROS))
 $(SLICE_DIR)/views_final.stamp: $(SLICE_DIR)/6_final.odb FORCE
-	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl,)
+	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(SLICE_VIEW_CLK_SLEW_PS) $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
 
 $(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
 	@for view in slow:SS:1 typical:TT:0 fast:FF:0; do \
@@ -230,8 +237,13 @@ $(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
 	  case $$kit in SS) libs="$(call slice_view_libs,SS)";; TT) libs="$(call slice_view_libs,TT)";; FF) libs="$(call slice_view_libs,FF)";; esac; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_DIR)/6_final.odb VIEW_CLOCKS=propagated \
 	  VIEW_LIBS="$$libs" VIEW_SDC="$(SLICE_VIEW_SDC)" VIEW_LEF=$$lef \
+	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
 	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/10_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  python3 flow/view_merge.py --setup $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_setup.lib \
+	    --hold $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_hold.lib --derate $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_derate.txt \
+	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
+	    --output $(SLICE_DIR)/$(SLICE_TOP)_$$corner.lib || exit 1; \
 	done
 
 # layout picture of the routed slice

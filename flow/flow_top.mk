@@ -90,7 +90,7 @@ ifeq ($(TOP_SLICE_STAGE),final)
 $(SLICE_LEF): $(TOP_SLICE_LIB_SLOW)
 else
 $(SLICE_DIR)/views.stamp: $(TOP_SLICE_SOURCE) FORCE
-	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS))
+	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS) $(SLICE_VIEW_CLK_SLEW_PS) $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
 
 $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 	for corner in $(TOP_VIEW_CORNERS); do \
@@ -98,8 +98,13 @@ $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_SLICE_SOURCE) VIEW_CLOCKS=$(TOP_SLICE_CLOCKS) \
 	  VIEW_LIBS="$$libs $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(TOP_VIEW_SDC)" \
 	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
+	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
 	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_TOP) -log $(SLICE_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	  python3 flow/view_merge.py --setup $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_setup.lib \
+	    --hold $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_hold.lib --derate $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_derate.txt \
+	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
+	    --output $(SLICE_DIR)/$(SLICE_TOP)_$$corner.lib || exit 1; \
 	done
 
 $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST): $(SLICE_LEF)
@@ -339,11 +344,12 @@ flat_env = FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_SLICE_NETLIST=$(SLICE_DIR)
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
   FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS)
 
-# Run one mode at one corner: $(1) mode, $(2) corner, $(3) report
+# Run one mode at one corner: $(1) mode, $(2) corner, $(3) report, $(4)
+# constraints read after the mode's
 define flat_session
 case $(2) in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
 $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs" FLAT_REPORT=$(3) \
-  FLAT_SDC="$(call top_sdc,$(1))" \
+  FLAT_SDC="$(call top_sdc,$(1)) $(4)" \
   sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(basename $(3)).log 2>&1
 endef
 
@@ -386,8 +392,17 @@ flat_fail_annotation: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
 	  echo "flat_timing_fails: passed with a slice SPEF of 100 nets"; exit 1; fi
 	@grep "MISS.*loaded drivers without parasitics" $(FLAT_DIR)/fails/first_nets.log
 
-flat_timing_fails: flat_fail_spef flat_fail_limit flat_fail_annotation
-	@echo "flat_timing_fails: failed as expected on all three inputs"
+# A slew limit of 20 ps on every pin, read after the mode's constraints,
+# must give slew violations.
+flat_fail_slew: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(FLAT_DIR)/fails
+	@echo 'set_max_transition 20 [current_design]' > $(FLAT_DIR)/fails/tight_slew.sdc
+	@if ( $(call flat_session,func,slow,$(FLAT_DIR)/fails/tight_slew.txt,$(FLAT_DIR)/fails/tight_slew.sdc) ); then \
+	  echo "flat_timing_fails: passed with a 20 ps slew limit"; exit 1; fi
+	@grep "MISS.*slew violations" $(FLAT_DIR)/fails/tight_slew.log
+
+flat_timing_fails: flat_fail_spef flat_fail_limit flat_fail_annotation flat_fail_slew
+	@echo "flat_timing_fails: failed as expected on all four inputs"
 
 slice_views: $(SLICE_LEF)
 top_synth: $(TOP_DIR)/1_synth.v
@@ -438,4 +453,4 @@ boundary_fails: $(BOUNDARY_DIR)/view_slow.txt
 	  echo "boundary_fails: passed a report with one pin 20 ps off"; exit 1; fi
 	@echo "boundary_fails: failed as expected"
 
-.PHONY: boundary_timing boundary_fails top_cts top_route top_swap top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation
+.PHONY: boundary_timing boundary_fails top_cts top_route top_swap top_final top_route_image flat_timing flat_timing_fails flat_fail_spef flat_fail_limit flat_fail_annotation flat_fail_slew

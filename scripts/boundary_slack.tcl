@@ -15,6 +15,16 @@ proc need {path} {
 
 set level $::env(BOUNDARY_LEVEL)
 puts "boundary: $level timing at $::env(BOUNDARY_CORNER)"
+
+# No clock reconvergence pessimism removal
+# A pin's slack takes the removal of the worst path at each endpoint. A
+# slice endpoint's worst path is mostly one inside the slice, whose common
+# clock path is far longer than a boundary path's, so with removal on the
+# flat session gave slice inputs up to 50 ps more hold slack than their
+# worst boundary path had (runs/slice_views_1.rst). Every boundary path
+# leaves the common clock path outside the slice, so without removal both
+# sessions lose the same pessimism and a pin's slack is its worst path's.
+sta::set_crpr_enabled 0
 if {[catch {
   # Read the libraries, with the slice's view where the slice is a block
   foreach lib $::env(BOUNDARY_LIBS) {

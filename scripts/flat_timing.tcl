@@ -129,6 +129,22 @@ if {$hold < 0} {
   lappend misses [format "hold %.1f ps" $hold]
 }
 
+# Slew and load limits of the cells of both levels
+# The slice's views carry limits on its pins, but only here does a net
+# across the slice's edge meet the limits of the cells at both its ends.
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+record $handle [format "%s %s electrical %d slew and %d capacitance violations" $mode $corner $slew_count $cap_count]
+sta::redirect_file_begin [file rootname $report]_electrical.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+if {$slew_count > 0} {
+  lappend misses "$slew_count slew violations"
+}
+if {$cap_count > 0} {
+  lappend misses "$cap_count capacitance violations"
+}
+
 # Worst slack through the slice boundary, by interface
 foreach {group pattern} {
   bcast {bcast_*}
