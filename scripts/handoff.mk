@@ -69,13 +69,32 @@ HANDOFF_SCRIPTS = scripts/handoff_abstract.tcl scripts/handoff_liberty.tcl
 
 # Build the slice's views
 $(HANDOFF_SLICE)/inputs.stamp: FORCE
-	$(call handoff_stamp,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(HANDOFF_SCRIPTS) $(foreach part,$(HANDOFF_MODES) drive io,constraints/$(SLICE_TOP)_$(part).sdc))
+	$(call handoff_stamp,$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.gds $(HANDOFF_SCRIPTS) flow/views.tcl flow/view_merge.py $(foreach part,$(HANDOFF_MODES) drive io,constraints/$(SLICE_TOP)_$(part).sdc))
 
 $(HANDOFF_SLICE)/$(SLICE_TOP).lef $(HANDOFF_SLICE)/$(SLICE_TOP).v $(HANDOFF_SLICE)/$(SLICE_TOP).spef &: $(HANDOFF_SLICE)/inputs.stamp
 	$(call handoff_abstract,$(SLICE_TOP),$(SLICE_DIR)/6_final.odb)
 
+# The slice's models are written as the top's flow writes them (flow/views.tcl
+# and flow/view_merge.py), with the same slews, limits and derated check
+# arcs, so that the chip reads the slice as the top was signed off with it.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib) &: $(HANDOFF_SLICE)/$(SLICE_TOP).spef
-	$(call handoff_liberty,$(SLICE_TOP),$(SLICE_DIR)/6_final.odb,$(HANDOFF_SLICE_SDC),$(call macro_libs,$(SLICE_MACROS)))
+	@mkdir -p $(HANDOFF_SLICE)/models
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $(SLICE_TOP) timing model at $$corner"; \
+	  case $$corner in ss) kit="$(KIT_LIBS_SS)";; tt) kit="$(KIT_LIBS_TT)";; ff) kit="$(KIT_LIBS_FF)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_DIR)/6_final.odb VIEW_CLOCKS=propagated \
+	  VIEW_LIBS="$$kit $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(HANDOFF_SLICE_SDC)" VIEW_LEF=0 \
+	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
+	  SLICE_BUILD=$(HANDOFF_SLICE)/models PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD_HANDOFF) -log $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -n 20 $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log; exit 1; }; \
+	  python3 flow/view_merge.py --setup $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_setup.lib \
+	    --hold $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_hold.lib \
+	    --derate $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_derate.txt \
+	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
+	    --output $(HANDOFF_SLICE)/$(SLICE_TOP)_$$corner.lib || exit 1; \
+	done
+	$(call handoff_record,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib))
 
 $(HANDOFF_SLICE)/$(SLICE_TOP).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(mode).sdc) &: $(HANDOFF_SLICE)/inputs.stamp
 	$(call handoff_copies,$(SLICE_TOP),$(SLICE_DIR))
