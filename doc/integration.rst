@@ -37,8 +37,21 @@ changes. Note the following before you use the views.
   manifest gives ``ss tt ff`` as its corner.
 * Each timing model is characterized on the extracted wires with
   propagated clocks, from the ``mbist`` and I/O constraints without
-  driving cells, case analysis or derates. Apply your own derates and hold
-  ``scan_en`` and ``test_mode`` in your modes.
+  driving cells, case analysis or derates on its delay arcs. Apply your
+  own derates and hold ``scan_en`` and ``test_mode`` in your modes.
+* The slice's models are written as the top's flow writes the views it
+  is built and signed off with (``flow/views.tcl``, ``flow/view_merge.py``).
+  The clock pin is taken at 25 ps of slew, the slew of the top's taps.
+  Each data input's setup and hold arcs are tables over its own slew (0,
+  40, 80 and 150 ps), each point with the slack that the slice's 5%
+  derates (10% on its SRAMs) take from that input added, since a Liberty
+  check arc takes no derate from the reader. Every data input carries a
+  150 ps slew limit and every output the kit's 320 ps. The
+  clock-to-output arcs carry no derate; they are the latest arrivals at
+  SS and TT, and the earliest at FF, the corner that decides hold. Against
+  flat timing they agree within 10 ps at FF on all but a few pins, and at
+  SS hold through an output is up to 22 ps optimistic
+  (runs/slice_views_1.rst).
 * The top's model is written with the slice's own models of the same
   corner bound to the four slice instances.
 * The SRAM views exist only at the typical corner, so every arc through a

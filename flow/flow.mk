@@ -219,31 +219,37 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/slice_gds.py
 
 # 10 abstract and timing views for the top, one corner a session
 # Slews at the slice pins, ps: the clock pin's is the top tap's at SS
-# (24.2 to 24.7 ps on the routed top of make signoff at commit cab5e18),
-# and the views hold the top to the data inputs' limit, at which their
-# setup arcs are taken, and to the kit's 320 ps on the outputs.
+# (24.2 to 24.7 ps on the routed top of make signoff at commit cab5e18).
+# The check arcs are tables over the data input slews listed, and the
+# views hold the top to the inputs' limit, the last of them, and to the
+# kit's 320 ps on the outputs. The fast view, which decides hold, takes
+# each output's earliest arrival (runs/slice_views_1.rst).
 SLICE_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
 SLICE_VIEW_CLK_SLEW_PS = 25
+SLICE_VIEW_CHECK_SLEWS_PS = 0 40 80 150
 SLICE_VIEW_INPUT_SLEW_LIMIT_PS = 150
 SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS = 320
+# the merge of one corner's models: $(1) folder, $(2) corner, $(3) output
+# arcs (max or min), $(4) view
+slice_view_merge = python3 flow/view_merge.py \
+  $(foreach slew,$(SLICE_VIEW_CHECK_SLEWS_PS),--model $(slew)=$(1)/$(SLICE_TOP)_$(2)_slew$(slew).lib) \
+  --derate $(1)/$(SLICE_TOP)_$(2)_derate.txt --arrivals $(1)/$(SLICE_TOP)_$(2)_outputs.txt --output-arcs $(3) \
+  --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) --output $(4)
+view_env = VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_CHECK_SLEWS_PS="$(SLICE_VIEW_CHECK_SLEWS_PS)"
 slice_view_libs = $(KIT_LIBS_$(1)) $(call macro_libs,$(SLICE_MACROS))
 $(SLICE_DIR)/views_final.stamp: $(SLICE_DIR)/6_final.odb FORCE
-	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(SLICE_VIEW_CLK_SLEW_PS) $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
+	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(SLICE_VIEW_CLK_SLEW_PS) '$(SLICE_VIEW_CHECK_SLEWS_PS)' $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
 
 $(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
-	@for view in slow:SS:1 typical:TT:0 fast:FF:0; do \
-	  IFS=: read corner kit lef <<< "$$view"; \
+	@for view in slow:SS:1:max typical:TT:0:max fast:FF:0:min; do \
+	  IFS=: read corner kit lef arcs <<< "$$view"; \
 	  echo "slice: $$corner view"; \
 	  case $$kit in SS) libs="$(call slice_view_libs,SS)";; TT) libs="$(call slice_view_libs,TT)";; FF) libs="$(call slice_view_libs,FF)";; esac; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_DIR)/6_final.odb VIEW_CLOCKS=propagated \
-	  VIEW_LIBS="$$libs" VIEW_SDC="$(SLICE_VIEW_SDC)" VIEW_LEF=$$lef \
-	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
+	  VIEW_LIBS="$$libs" VIEW_SDC="$(SLICE_VIEW_SDC)" VIEW_LEF=$$lef $(view_env) \
 	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/10_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	  python3 flow/view_merge.py --setup $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_setup.lib \
-	    --hold $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_hold.lib --derate $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_derate.txt \
-	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
-	    --output $(SLICE_DIR)/$(SLICE_TOP)_$$corner.lib || exit 1; \
+	  $(call slice_view_merge,$(SLICE_DIR),$${corner},$$arcs,$(SLICE_DIR)/$(SLICE_TOP)_$${corner}.lib) || exit 1; \
 	done
 
 # layout picture of the routed slice

@@ -90,21 +90,17 @@ ifeq ($(TOP_SLICE_STAGE),final)
 $(SLICE_LEF): $(TOP_SLICE_LIB_SLOW)
 else
 $(SLICE_DIR)/views.stamp: $(TOP_SLICE_SOURCE) FORCE
-	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS) $(SLICE_VIEW_CLK_SLEW_PS) $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
+	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS) $(SLICE_VIEW_CLK_SLEW_PS) '$(SLICE_VIEW_CHECK_SLEWS_PS)' $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
 
 $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 	for corner in $(TOP_VIEW_CORNERS); do \
 	  case $$corner in ss) libs="$(KIT_LIBS_SS)";; tt) libs="$(KIT_LIBS_TT)";; ff) libs="$(KIT_LIBS_FF)";; esac; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_SLICE_SOURCE) VIEW_CLOCKS=$(TOP_SLICE_CLOCKS) \
 	  VIEW_LIBS="$$libs $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(TOP_VIEW_SDC)" \
-	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
-	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
+	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) $(view_env) \
 	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_TOP) -log $(SLICE_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
-	  python3 flow/view_merge.py --setup $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_setup.lib \
-	    --hold $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_hold.lib --derate $(SLICE_DIR)/$(SLICE_TOP)_$${corner}_derate.txt \
-	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
-	    --output $(SLICE_DIR)/$(SLICE_TOP)_$$corner.lib || exit 1; \
+	  $(call slice_view_merge,$(SLICE_DIR),$${corner},$$([ $$corner = ff ] && echo min || echo max),$(SLICE_DIR)/$(SLICE_TOP)_$${corner}.lib) || exit 1; \
 	done
 
 $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST): $(SLICE_LEF)

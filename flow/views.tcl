@@ -57,10 +57,9 @@ if { $::env(VIEW_CLOCKS) == "propagated" } {
 # Slews at the slice pins
 # The check arcs that write_timing_model writes are scalars, taken at the
 # slew the session gives each input. The clock pin gets the slew of the
-# top's tap; setup arcs are taken with the data inputs at their limit and
-# hold arcs with them at zero, which is the pessimistic end for each.
-# The views carry that limit on every data input, so the top must keep to
-# it.
+# top's tap, and the models are written once for each data input slew of
+# VIEW_CHECK_SLEWS_PS, from which flow/view_merge.py builds check tables
+# indexed by the input's slew.
 set clk_port [get_ports clk]
 set data_ports {}
 foreach port [all_inputs] {
@@ -69,16 +68,17 @@ foreach port [all_inputs] {
   }
 }
 set_input_transition $::env(VIEW_CLK_SLEW_PS) $clk_port
-set setup_slew $::env(VIEW_INPUT_SLEW_LIMIT_PS)
+set slews $::env(VIEW_CHECK_SLEWS_PS)
 
-# Worst slack from each data input, by transition
-proc port_slacks { ports side } {
+# Worst slack from each data input, by check and transition
+proc port_slacks { ports } {
   set slacks {}
   foreach port $ports {
     set row {}
-    foreach rf {rise fall} {
-      set value [get_property $port slack_${side}_$rf]
-      lappend row $value
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        lappend row [get_property $port slack_${side}_$rf]
+      }
     }
     dict set slacks [get_full_name $port] $row
   }
@@ -90,41 +90,79 @@ proc port_slacks { ports side } {
 # cell derates reach the slice's delay arcs but not its check arcs. Each
 # check arc therefore gets the slack that the slice's own derates take
 # from its input: the input's worst slack with the slice SDC's derates,
-# subtracted from the worst slack without them, both at the arc's slew.
-set_input_transition $setup_slew $data_ports
-set setup_derated [port_slacks $data_ports max]
-set_input_transition 0 $data_ports
-set hold_derated [port_slacks $data_ports min]
+# subtracted from the worst slack without them, at each slew. The models
+# are the same with and without derates, so they are written with them.
+foreach slew $slews {
+  set_input_transition $slew $data_ports
+  set derated($slew) [port_slacks $data_ports]
+  write_timing_model -library_name ${design}_$corner -cell_name $design \
+    $slice_dir/${design}_${corner}_slew$slew.lib
+}
 unset_timing_derate
-set hold_plain [port_slacks $data_ports min]
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $slice_dir/${design}_${corner}_hold.lib
-set_input_transition $setup_slew $data_ports
-set setup_plain [port_slacks $data_ports max]
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $slice_dir/${design}_${corner}_setup.lib
+foreach slew $slews {
+  set_input_transition $slew $data_ports
+  set plain($slew) [port_slacks $data_ports]
+}
 
-# Write the derate of each input's check arcs, ps, for the merge
+# Write the derate of each input's check arcs at each slew, ps, for the merge
 set handle [open $slice_dir/${design}_${corner}_derate.txt w]
-puts $handle "# port setup_rise setup_fall hold_rise hold_fall"
+puts $handle "# port slew setup_rise setup_fall hold_rise hold_fall"
 set count 0
 foreach port $data_ports {
   set name [get_full_name $port]
-  set row [list $name]
-  foreach {plain derated} [list $setup_plain $setup_derated $hold_plain $hold_derated] {
-    foreach p [dict get $plain $name] d [dict get $derated $name] {
+  foreach slew $slews {
+    set row [list $name $slew]
+    foreach p [dict get $plain($slew) $name] d [dict get $derated($slew) $name] {
       if { $p eq "" || $d eq "" || abs($p) > 1e20 || abs($d) > 1e20 } {
         lappend row none
       } else {
         lappend row [format %.3f [expr { $p - $d }]]
       }
     }
+    puts $handle [join $row " "]
   }
-  puts $handle [join $row " "]
   incr count
 }
 close $handle
-puts "views: derates of $count inputs in $slice_dir/${design}_${corner}_derate.txt"
+puts "views: derates of $count inputs at [llength $slews] slews in $slice_dir/${design}_${corner}_derate.txt"
+
+# Earliest and latest arrival at each output
+# The model's clock-to-output arc is the latest arrival, which is late for
+# hold. For the view that decides hold (VIEW_OUTPUT_ARCS = min, the fast
+# corner), flow/view_merge.py moves each output's arcs to its earliest
+# arrival. The slice has no path from an input to an output, so every
+# path at an output starts at a register.
+proc output_arrivals { port } {
+  set pin [sta::find_pin [get_full_name $port]]
+  set result {}
+  foreach rf {rise fall} {
+    foreach side {max min} {
+      set best ""
+      foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator $rf $side]
+        while { [$paths has_next] } {
+          set time [expr { [[$paths next] arrival] * 1e12 }]
+          if { $best eq "" || ($side eq "max" && $time > $best) || ($side eq "min" && $time < $best) } {
+            set best $time
+          }
+        }
+        $paths finish
+      }
+      lappend result [expr { $best eq "" ? "none" : [format %.3f $best] }]
+    }
+  }
+  return $result
+}
+sta::worst_slack_cmd max
+set handle [open $slice_dir/${design}_${corner}_outputs.txt w]
+puts $handle "# port rise_max rise_min fall_max fall_min, ps"
+set count 0
+foreach port [all_outputs] {
+  puts $handle "[get_full_name $port] [join [output_arrivals $port] { }]"
+  incr count
+}
+close $handle
+puts "views: arrivals at $count outputs in $slice_dir/${design}_${corner}_outputs.txt"
 
 # Write the abstract once
 if { $::env(VIEW_LEF) == 1 } {

@@ -83,16 +83,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib)
 	  echo "handoff: $(SLICE_TOP) timing model at $$corner"; \
 	  case $$corner in ss) kit="$(KIT_LIBS_SS)";; tt) kit="$(KIT_LIBS_TT)";; ff) kit="$(KIT_LIBS_FF)";; esac; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_DIR)/6_final.odb VIEW_CLOCKS=propagated \
-	  VIEW_LIBS="$$kit $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(HANDOFF_SLICE_SDC)" VIEW_LEF=0 \
-	  VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_INPUT_SLEW_LIMIT_PS=$(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) \
+	  VIEW_LIBS="$$kit $(call macro_libs,$(SLICE_MACROS))" VIEW_SDC="$(HANDOFF_SLICE_SDC)" VIEW_LEF=0 $(view_env) \
 	  SLICE_BUILD=$(HANDOFF_SLICE)/models PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_HANDOFF) -log $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -n 20 $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log; exit 1; }; \
-	  python3 flow/view_merge.py --setup $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_setup.lib \
-	    --hold $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_hold.lib \
-	    --derate $(HANDOFF_SLICE)/models/$(SLICE_TOP)_$${corner}_derate.txt \
-	    --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) \
-	    --output $(HANDOFF_SLICE)/$(SLICE_TOP)_$$corner.lib || exit 1; \
+	  $(call slice_view_merge,$(HANDOFF_SLICE)/models,$${corner},$$([ $$corner = ff ] && echo min || echo max),$(HANDOFF_SLICE)/$(SLICE_TOP)_$${corner}.lib) || exit 1; \
 	done
 	$(call handoff_record,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib))
 
