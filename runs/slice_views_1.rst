@@ -7,7 +7,8 @@ FF, against 10 ps. This record finds where the differences come from and
 what the views now do about each. Every session below is a scratch run in
 ``sta`` or ``openroad`` on that build's routed databases and extraction
 (``build/encap_slice/6_final.*``, ``build/encap_table/6_final.*``), in
-func mode, with the scripts of commit b49489a or their scratch copies.
+func mode, with the scripts of commits b49489a and 20912be or their scratch
+copies.
 
 Causes
 ------
@@ -57,38 +58,55 @@ without reconvergence removal. The differences are view slack less flat
 slack, ps (positive: the view is optimistic), as mean and range over
 every slice pin with a path.
 
-============ ======= ================== ================== ================= ==================
-views        corner  input setup        input hold         output setup      output hold
-============ ======= ================== ================== ================= ==================
-cab5e18      SS      +37.9 (14.4, 73.2) +4.5 (-21.2, 24.9) +3.3 (1.9, 7.7)   +12.4 (5.1, 16.5)
-cab5e18      FF      +20.7 (11.8, 32.7) +3.8 (-8.0, 13.6)  -6.1 (-7.0, 8.2)  +11.4 (1.2, 12.5)
-clock 24 ps  SS      +42.5 (18.8, 77.8) +0.2 (-25.4, 19.6) -1.2 (-2.6, 2.1)  +16.4 (10.1, 21.6)
-inputs 80 ps SS      +17.8 (-4.3, 52.5) +25.1 (0.3, 45.4)  -1.2 (-2.6, 2.1)  +16.4 (10.1, 21.6)
-inputs 80 ps FF      +7.6 (0.1, 20.2)   +19.0 (0.2, 26.2)  -8.7 (-9.6, 4.4)  +13.8 (4.6, 14.9)
-b49489a      SS      -15.1 (-34.9, 17.3) -18.0 (-43.9, 1.0) -1.2 (-2.6, 2.1) +16.4 (10.1, 21.6)
-b49489a      FF      -13.3 (-21.0, -0.8) -10.2 (-22.5, 0.3) -8.7 (-9.6, 4.4) +13.8 (4.6, 14.9)
-============ ======= ================== ================== ================= ==================
+============ ======= =================== =================== ================= ==================
+views        corner  input setup         input hold          output setup      output hold
+============ ======= =================== =================== ================= ==================
+cab5e18      SS      +37.9 (14.4, 73.2)  +4.5 (-21.2, 24.9)  +3.3 (1.9, 7.7)   +12.4 (5.1, 16.5)
+cab5e18      FF      +20.7 (11.8, 32.7)  +3.8 (-8.0, 13.6)   -6.1 (-7.0, 8.2)  +11.4 (1.2, 12.5)
+clock 24 ps  SS      +42.5 (18.8, 77.8)  +0.2 (-25.4, 19.6)  -1.2 (-2.6, 2.1)  +16.4 (10.1, 21.6)
+inputs 80 ps SS      +17.8 (-4.3, 52.5)  +25.1 (0.3, 45.4)   -1.2 (-2.6, 2.1)  +16.4 (10.1, 21.6)
+inputs 80 ps FF      +7.6 (0.1, 20.2)    +19.0 (0.2, 26.2)   -8.7 (-9.6, 4.4)  +13.8 (4.6, 14.9)
+b49489a      SS      -15.1 (-34.9, 17.3) -18.0 (-43.9, 1.0)  -1.2 (-2.6, 2.1)  +16.4 (10.1, 21.6)
+b49489a      FF      -13.3 (-21.0, -0.8) -10.2 (-22.5, 0.3)  -8.7 (-9.6, 4.4)  +13.8 (4.6, 14.9)
+20912be      SS      +2.2 (-3.7, 3.0)    +0.2 (-1.6, 3.8)    -1.3 (-2.8, 1.9)  +16.6 (10.3, 21.8)
+20912be      FF      +4.0 (1.3, 9.8)     -2.2 (-4.1, 0.4)    +2.3 (-1.3, 15.7) +3.8 (-3.3, 4.4)
+============ ======= =================== =================== ================= ==================
 
 "clock 24 ps" gives the clock pin the slew of the top's taps
 (24.2 to 24.7 ps at SS) and leaves the rest as before; a model written
 with the derates set equals it. "inputs 80 ps" takes both check arcs
-with every data input at 80 ps. The b49489a views are those of
-``flow/views.tcl`` and ``flow/view_merge.py``: setup arcs with the data
-inputs at their 150 ps limit and hold arcs at zero slew, each with its
-input's derate added (the input's worst slack without the slice SDC's
-derates less its worst slack with them), a 150 ps limit on every data
-input and the kit's 320 ps on every output. They were compared here
-against the top of cab5e18, which had not been built to those limits:
-the optimistic 17.3 ps of input setup is on the pins that top brings
-above 150 ps.
+with every data input at 80 ps.
+
+b49489a took the setup arcs with the data inputs at their 150 ps limit
+and the hold arcs at zero slew, each with its input's derate added (the
+input's worst slack without the slice SDC's derates less its worst slack
+with them), and put a 150 ps limit on every data input and the kit's
+320 ps on every output. Those views are pessimistic on both sides of
+every input, by the whole effect of the slew range. The make signoff
+started on them showed what that costs: the top's clock stage inserted
+1,975 hold buffers and still left -23.6 ps of hold at
+``u_slice0/resolve_req_valid``, whose setup arc left no room; the run was
+stopped at global route.
+
+20912be, the views of ``flow/views.tcl`` and ``flow/view_merge.py`` now,
+writes the models at input slews of 0, 40, 80 and 150 ps and turns each
+input's scalar setup and hold arcs into tables over the input's slew,
+each point with its derate. The limits stay. The fast view moves each
+output's clock-to-output arcs from its latest arrival to its earliest,
+measured in the same session (10.6 ps earlier on average at FF, 19.5 ps
+at SS).
+
+All rows were compared against the top of cab5e18, which had not been
+built to the limits; a few of its slice pins are above 150 ps, beyond the
+tables.
 
 Result
 ------
 
-The b49489a views are pessimistic on every input but a few ps, and the
-top must now keep every slice pin within its limit. They do not meet
-the 10 ps agreement: a scalar check arc cannot follow the input slew,
-which ranges from 9 to 150 ps, and the one clock-to-output arc leaves
-the view 5 to 22 ps optimistic for hold at the outputs.
-``slice_views`` stays in signoff/pending with the figures of the next
-make signoff, which builds the top to these views.
+With 20912be every input agrees with flat timing within 4 ps at SS and
+10 ps at FF, and the outputs within 10 ps at FF on all but 6 pins
+(``init_done`` of each slice, up to 15.7 ps). At SS hold through an
+output stays 10.3 to 21.8 ps optimistic: the slow view decides setup and
+keeps the latest arrival, and a Liberty arc of this model writer holds
+one table for both. ``slice_views`` stays in signoff/pending with the
+figures of the next make signoff, which builds the top to these views.
