@@ -91,19 +91,19 @@ buffer input and no wire. The sign-off constraints drive ``clk`` from
 ``BUFx2_ASAP7_75t_R``, as every other input. The trunk rises through the
 west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, delayed with pad buffers to the
-slices' mean register arrival. The figures below are the flow's final
-report on its own extraction, in ``make signoff`` at commit 4f367fb
-(runs/make_signoff_1.rst); flat timing of the same databases gives 657.7 ps
-of insertion and 103.8 ps of skew at SS.
+slices' mean register arrival. The figures below are flat timing of both
+levels on their extraction in func mode, in ``make signoff`` at commit
+20912be (runs/make_signoff_3.rst), except the slice pins' arrival, which
+is the clock stage's estimate of the same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          322.8 to 332.9   234.0 to 243.7
-to the slices' registers           561.7 to 654.5   393.5 to 454.3
-to the top's registers             606.9 to 657.7   413.4 to 445.2
-insertion delay, both levels       657.7            454.3
-skew, both levels                  96.0             60.8
+to each slice's clock pin          309.8 to 310.7   219.6 to 220.4
+to the slices' registers           557.6 to 651.0   393.4 to 453.2
+to the top's registers             575.0 to 626.9   396.4 to 437.4
+insertion delay, both levels       651.0            453.2
+skew, both levels                  93.4             59.8
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks

@@ -52,6 +52,9 @@ top_swap_1, e7              sign-off   +15.5     0          +3.1    --        --
 make_signoff_2, slice       sign-off   +37.6     0          +2.6    0         0     3,041
 make_signoff_2, top         sign-off   +8.8      0          +1.3    0         0     2,817
 make_signoff_2, flat        flat       +8.8      0          +1.3    --        --    --
+make_signoff_3, slice       sign-off   +37.6     0          +2.6    0         0     3,041
+make_signoff_3, top         sign-off   +22.7     0          -2.0    0         0     2,872
+make_signoff_3, flat        flat       +20.0     0          -2.0    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -92,6 +95,9 @@ clock tree database with the shift-mode hold buffers on the SI pins, and
 top_swap_1 the sign-off command's slack, clocks and electrical checks on
 make_signoff_1's routed top after the swap stage (hold at its worst
 corner). The make_signoff_2 rows are the build at commit cab5e18.
+The make_signoff_3 rows are the build at commit 20912be, the top rebuilt
+from its clock stage on the slice views of runs/slice_views_1.rst, which
+has no row of its own since it compares views with flat timing.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
