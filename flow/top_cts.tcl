@@ -597,9 +597,16 @@ write_db $::env(DESIGN_DIR)/7_1_tree.odb
 set before [llength [$block getInsts]]
 
 # Repair at both corners
+# repair_design leaves nets held by case analysis alone, so the scan enable
+# and test mode nets are freed for it: make signoff 3 found test_mode at
+# the slice pins at up to 1,280 ps and scan_en at up to 277 ps against the
+# views' 150 ps input limit. The modes' holds return before setup repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
 # Hold is repaired with the scan enable and test mode free, so the shift
 # paths between neighbouring chain flops get their buffers too.
-repair_design
 # No gate cloning, so that repair never copies a clock gate off the tree.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 unset_case_analysis [get_ports {scan_en test_mode}]

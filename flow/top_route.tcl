@@ -57,7 +57,13 @@ puts $before
 # paths are timed with it held.
 # A slew margin, as in the slice, since the whole sign-off runs found pins
 # over 320 ps at SS on the extracted wires with none over it here.
+# The scan enable and test mode nets are freed for it, since repair_design
+# leaves held nets alone (make signoff 3: test_mode at the slice pins at up
+# to 1,280 ps against the views' 150 ps limit).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PERCENT)
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
 # No gate cloning, so that repair never copies a clock gate off the tree.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
@@ -122,6 +128,17 @@ proc repair_si_hold {margin_ps buffer rounds} {
   return $count
 }
 repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
+# The SI pins' hold is checked in func and mbist too, where the clock gates
+# are not held open and the taps differ: make signoff 3 left
+# u_vm_ctrl.bind_id[2] to u_reg_block.stage_addr[1]/SI at -2.0 ps at FF in
+# func and mbist, +4.1 ps in shift. The same SI pin buffers, at the same
+# margin, are therefore placed for the SI pins short in func.
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+puts [slack_line "route: func SI pins"]
+repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
+read_constraints $::env(SDC_SHIFT_FILES)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
   -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 puts [slack_line "route: shift mode repaired"]
