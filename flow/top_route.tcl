@@ -103,10 +103,17 @@ proc si_hold_pins {margin_ps} {
 }
 
 # One buffer on each SI pin under the margin per round, placed at its flop
-proc repair_si_hold {margin_ps buffer rounds} {
+# The buffers go in against placement estimates and the global routes are
+# brought up to date once at the end: with the global routes as the
+# parasitics source, each insert_buffer routed its nets again, which took
+# 3 to 4 s a buffer (36 minutes for the 728 shift buffers of make signoff 4,
+# and over two hours for the first 2,185 of its func pass). The margin
+# covers the difference between the two estimates.
+proc repair_si_hold {tag margin_ps buffer rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  estimate_parasitics -placement
   for {set round 0} {$round < $rounds} {incr round} {
     set pins [si_hold_pins $margin_ps]
     if {![llength $pins]} {
@@ -118,16 +125,17 @@ proc repair_si_hold {margin_ps buffer rounds} {
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name shift_hold_$count -net_name shift_hold_net_$count
+        -buffer_name ${tag}_hold_$count -net_name ${tag}_hold_net_$count
       incr count
     }
-    puts [format "route: shift hold round %d: %d SI pins under %s ps" $round [llength $pins] $margin_ps]
+    puts [format "route: %s hold round %d: %d SI pins under %s ps" $tag $round [llength $pins] $margin_ps]
   }
   set left [llength [si_hold_pins $margin_ps]]
-  puts [format "route: shift hold: %d buffers on SI pins, %d SI pins left under %s ps" $count $left $margin_ps]
+  puts [format "route: %s hold: %d buffers on SI pins, %d SI pins left under %s ps" $tag $count $left $margin_ps]
+  estimate_parasitics -global_routing
   return $count
 }
-repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
+repair_si_hold shift $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
 # The SI pins' hold is checked in func and mbist too, where the clock gates
 # are not held open and the taps differ: make signoff 3 left
 # u_vm_ctrl.bind_id[2] to u_reg_block.stage_addr[1]/SI at -2.0 ps at FF in
@@ -136,7 +144,7 @@ repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $:
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 puts [slack_line "route: func SI pins"]
-repair_si_hold $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
+repair_si_hold func $::env(TOP_SHIFT_HOLD_MARGIN_PS) $::env(TOP_SHIFT_HOLD_BUFFER) $::env(TOP_SHIFT_HOLD_ROUNDS)
 read_constraints $::env(SDC_SHIFT_FILES)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -setup_margin $::env(TOP_SETUP_MARGIN_PS) \
