@@ -108,12 +108,16 @@ proc si_hold_pins {margin_ps} {
 # parasitics source, each insert_buffer routed its nets again, which took
 # 3 to 4 s a buffer (36 minutes for the 728 shift buffers of make signoff 4,
 # and over two hours for the first 2,185 of its func pass). The margin
-# covers the difference between the two estimates.
+# covers the difference between the two estimates. The global router is
+# kept in incremental mode over the pass, so that it learns the new nets:
+# without it, the detailed placement after the repair crashed in the
+# router's callback (addDirtyNet) on a net it had never seen.
 proc repair_si_hold {tag margin_ps buffer rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   estimate_parasitics -placement
+  global_route -start_incremental
   for {set round 0} {$round < $rounds} {incr round} {
     set pins [si_hold_pins $margin_ps]
     if {![llength $pins]} {
@@ -132,6 +136,7 @@ proc repair_si_hold {tag margin_ps buffer rounds} {
   }
   set left [llength [si_hold_pins $margin_ps]]
   puts [format "route: %s hold: %d buffers on SI pins, %d SI pins left under %s ps" $tag $count $left $margin_ps]
+  global_route -end_incremental
   estimate_parasitics -global_routing
   return $count
 }
