@@ -1,0 +1,100 @@
+Make signoff 4
+==============
+
+``make signoff THREADS=10 SIGNOFF_THREADS=4`` was started on a fresh clone
+of commit a989612 with an empty build folder, on a new machine whose build
+cache was empty. a989612 frees ``scan_en`` and ``test_mode`` for
+``repair_design`` at the top's clock and route stages, since repair leaves
+nets held by case analysis alone, and adds a pass of hold buffers on the
+SI pins in func mode at the route stage, beside the one in shift mode, for
+the two misses of make signoff 3 (runs/make_signoff_3.rst).
+
+The slice
+---------
+
+The slice was built from synthesis to its views in 51 minutes and its
+whole sign-off run (``--record``) ended SIGNOFF PASS, 27 checks passed,
+with the figures of make signoff 3: setup +37.6 ps at SS, hold +2.6 ps at
+FF, cell area 3,041.5 um2, 68.6 mW. runs/signoff.csv came out unchanged.
+The slice was not built again in the restarts below, since its inputs
+were unchanged by content.
+
+The top
+-------
+
+The top's stages ran at the top flow's default of 4 threads
+(``TOP_THREADS``) and were stopped in global routing; make was started
+again with ``TOP_THREADS=10`` in the same clone, keeping the top's
+placement and clock stage. The clock stage estimated 631.5 ps of
+insertion and 94.3 ps of skew across both levels at SS (430.3 and 72.7 ps
+at FF), with setup +11.7 ps and hold -7.8 ps after its repair.
+
+Global route (22 s, no overflow) gave setup -103.1 ps before repair.
+``repair_design``, with the two test nets freed, found 413 slew
+violations and put 599 buffers on 375 nets; setup repair reached -8.7 ps
+(4 endpoints at slice inputs) and the func hold repair put 544 buffers,
+leaving +12.4 ps. The shift-mode pass put 728 buffers on SI pins in three
+rounds (474, 253 and 1 pins under 40 ps) in 36 minutes.
+
+The func-mode pass was stopped after 1 hour 50 minutes, inside its first
+round, at its 2,185th buffer: with the global routes as the parasitics
+source each ``insert_buffer`` routed its nets again, 3 to 4 s a buffer.
+The clock stage's database, timed alone with placement estimates, shows
+why this pass is large:
+
+============ =========== =========== =========== ==========
+mode         SI pins     under 25 ps under 15 ps under 0
+             under 40 ps
+============ =========== =========== =========== ==========
+func         2,767       1,996       35          0
+shift        473         322         3           0
+============ =========== =========== =========== ==========
+
+The worst of them are SI pins whose flop hangs on another clock gate than
+the chain's previous flop (u_vm_sweep.ram_wdata[1][24] to
+u_vm_sweep.ram_wdata[3][25], +10.9 ps at FF, with 34.3 ps of reconvergence
+removal between the gates' taps). Make signoff 3's pair lost at least
+14 ps of func hold from global route to sign-off (from +12.4 ps or more
+to -2.0 ps), and in shift, where the pass had left every SI pin at 40 ps
+or more, the same pair ended at +4.1 ps, so the func pass keeps the
+shift pass's 40 ps margin.
+
+Commit b04987c inserts the SI buffers against placement estimates and
+brings the global routes up to date once after each pass. Started again
+from the clock stage, both passes took five minutes: 751 buffers in shift
+and 4,034 in func (2,306, 1,670 and 58 pins in three rounds). The
+detailed placement that follows then crashed in the global router's
+callback (``addDirtyNet``, signal 11), on the nets of buffers it had never
+routed; make stopped the top there, and the sign-off run that make
+signoff starts after the top's build failed for want of a final
+database. Commit 9b9d82a keeps the router in incremental mode over each
+pass, as the repair commands do, and make was started again from the
+clock stage.
+
+Started again at 9b9d82a, the route stage gave the same passes (751 and
+4,034 buffers) and went through: after the incremental global route
+(no overflow) and legalisation, setup was -21.9 ps (TNS -634.7 ps) and
+hold +11.9 ps on the global routes, against -8.7 ps before the SI passes,
+since legalisation moved cells round the 4,785 new buffers. That is
+within the detailed routing gate (-40 ps between registers), and
+detailed routing began at 9b9d82a.
+
+State at the end of this record
+-------------------------------
+
+The run was still in the top's detailed routing when this record was
+committed, and was not finished: no top with these fixes has a sign-off
+run, flat timing or boundary comparison, so the top's figures in the
+README stay those of make signoff 3. The slice's sign-off figures above
+are this run's.
+
+Open from this run:
+
+- The func SI pass is large: 4,034 buffers at the 40 ps margin, against
+  751 in shift, because neighbouring chain flops hang on different clock
+  gates. A chain order that keeps neighbours on one gate's tap would
+  remove most of them; this run keeps the margin, since in make signoff 3
+  one SI pair's shift hold fell from at least 40 ps at global route to
+  +4.1 ps at sign-off.
+- The func SI buffers cost 13 ps of setup at global route through
+  legalisation; the detailed route and swap stages have to give it back.
