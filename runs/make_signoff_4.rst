@@ -79,14 +79,32 @@ since legalisation moved cells round the 4,785 new buffers. That is
 within the detailed routing gate (-40 ps between registers), and
 detailed routing began at 9b9d82a.
 
+The route stage's database (8_1_grt.odb), timed alone with placement
+estimates in func mode, has the held nets within the slice views' 150 ps
+limit: ``test_mode`` at 20.2 to 70.2 ps and ``scan_en`` at 34.2 to
+86.0 ps at the four slice pins (685 to 1,280 ps and up to 277 ps at make
+signoff 3's sign-off), and no pin over a slew or load limit. That is an
+estimate before detailed routing, not the sign-off figure.
+
+Detailed routing and swap
+-------------------------
+
+Detailed routing at 9b9d82a (10 threads) ended with 0 violations in
+about 50 minutes. The swap stage, on its own extraction, found setup
++16.1 ps and hold +1.2 ps in func, swapped two launch registers of
+``u_vm_retire.u_queue`` from L to R for hold, and ended at setup +16.1 ps
+and hold +3.9 ps in func, hold +9.3 ps in shift, with no pin over its
+slew limit (its report, reports/8_swap.txt). These are the flow's figures
+on its own extraction at both corners, not sign-off's.
+
 State at the end of this record
 -------------------------------
 
-The run was still in the top's detailed routing when this record was
-committed, and was not finished: no top with these fixes has a sign-off
-run, flat timing or boundary comparison, so the top's figures in the
-README stay those of make signoff 3. The slice's sign-off figures above
-are this run's.
+The run was in the top's final stage when this record was committed, and
+was not finished: no top with these fixes has a sign-off run, flat timing
+or boundary comparison yet, so the top's figures in the README stay those
+of make signoff 3, and its slack and electrical rows stay in
+signoff/pending. The slice's sign-off figures above are this run's.
 
 Open from this run:
 
@@ -97,4 +115,5 @@ Open from this run:
   one SI pair's shift hold fell from at least 40 ps at global route to
   +4.1 ps at sign-off.
 - The func SI buffers cost 13 ps of setup at global route through
-  legalisation; the detailed route and swap stages have to give it back.
+  legalisation; detailed routing gave it back (+16.1 ps at the swap
+  stage, against +22.7 ps at make signoff 3's sign-off).

@@ -56,6 +56,7 @@ make_signoff_3, slice       sign-off   +37.6     0          +2.6    0         0 
 make_signoff_3, top         sign-off   +22.7     0          -2.0    0         0     2,872
 make_signoff_3, flat        flat       +20.0     0          -2.0    --        --    --
 make_signoff_4, top         global     -21.9     -634.7     +11.9   0         --    --
+make_signoff_4, top swap    detailed   +16.1     0          +3.9    0         0     --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -99,8 +100,9 @@ corner). The make_signoff_2 rows are the build at commit cab5e18.
 The make_signoff_3 rows are the build at commit 20912be, the top rebuilt
 from its clock stage on the slice views of runs/slice_views_1.rst, which
 has no row of its own since it compares views with flat timing.
-The make_signoff_4 row is the top's route stage after repair on its
-global routes, in the build from an empty folder at commits a989612 to
+The make_signoff_4 rows are the top's route stage after repair on its
+global routes and its swap stage on its own extraction (hold at its
+worst corner), in the build from an empty folder at commits a989612 to
 9b9d82a, whose slice sign-off repeated make_signoff_3's figures and whose
 top was not finished in that run.
 
