@@ -11,6 +11,8 @@ SIGNOFF_THREADS ?= 4
 # flags of the slice's whole sign-off run in make signoff: --record writes
 # the slice's figures to runs/signoff.csv, which is then committed
 SIGNOFF_SLICE_FLAGS ?= --record
+# and of the top's whole sign-off run, which records the top's figures
+SIGNOFF_TOP_FLAGS ?= --record
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -80,10 +82,10 @@ signoff:
 	echo "signoff: the own checks run beside the top's sign-off, log in $(SIGNOFF_OUT)/checks.log"; \
 	{ st=0; \
 	  $(MAKE) --no-print-directory checks checks_fail THREADS=$(SIGNOFF_THREADS) || st=1; \
-	  $(MAKE) --no-print-directory flat_timing flat_timing_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
-	  $(MAKE) --no-print-directory boundary_timing boundary_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
+	  $(MAKE) --no-print-directory --keep-going flat_timing flat_timing_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
+	  $(MAKE) --no-print-directory --keep-going boundary_timing boundary_fails THREADS=$(SIGNOFF_THREADS) || st=1; \
 	  exit $$st; } > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/encap_table.toml -j $(THREADS) || status=1; \
+	signoff run signoff/encap_table.toml $(SIGNOFF_TOP_FLAGS) -j $(THREADS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	echo "signoff: finished, status $$status"; \

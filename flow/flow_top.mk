@@ -2,7 +2,12 @@
 
 TOP_DESIGN = encap_table
 TOP_DIR = $(BUILD)/encap_table
+# Threads are pinned, since the placer and the router give results that
+# depend on the count: stages up to the clock tree run at TOP_THREADS,
+# global route, detailed route, swaps and the final stage at
+# TOP_ROUTE_THREADS.
 TOP_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 10
 
 # slice views
 # The top reads the routed slice's hand-off views. With TOP_SLICE_STAGE =
@@ -71,6 +76,7 @@ top_sdc = $(foreach part,$(1) drive io,$(TOP_SDC_DIR)/encap_table_$(part).sdc)
 
 OPENROAD_TOP = openroad -no_init -exit -threads $(TOP_THREADS)
 OPENROAD_TOP_PYTHON = openroad -python -exit -threads $(TOP_THREADS)
+OPENROAD_TOP_ROUTE = FLOW_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS)
 
 # The top constraints derate the slice memories by name, so their views are
 # loaded beside the top's own.
@@ -279,7 +285,7 @@ $(TOP_DIR)/8_1_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
 $(TOP_DIR)/8_1_grt.odb: $(TOP_DIR)/8_1_grt.stamp
 	$(top_back_env) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SHIFT_HOLD_MARGIN_PS=$(TOP_SHIFT_HOLD_MARGIN_PS) \
 	  TOP_SHIFT_HOLD_BUFFER=$(TOP_SHIFT_HOLD_BUFFER) TOP_SHIFT_HOLD_ROUNDS=$(TOP_SHIFT_HOLD_ROUNDS) \
-	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_1_grt.log flow/top_route.tcl
+	  $(OPENROAD_TOP_ROUTE) -log $(TOP_DIR)/logs/8_1_grt.log flow/top_route.tcl
 
 $(TOP_DIR)/8_route.stamp: $(TOP_DIR)/8_1_grt.odb FORCE
 	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_detail.tcl,$(TOP_ROUTE_SETUP_GATE_PS) $(TOP_ROUTE_HOLD_GATE_PS) '$(TOP_DECAP_CELLS)' $(TOP_DECAP_BIN_UM) $(TOP_DECAP_MAX_DENSITY) '$(TOP_FILL_CELLS)' $(TOP_DROUTE_END_ITER))
@@ -289,7 +295,7 @@ $(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
 	  TOP_DECAP_CELLS="$(TOP_DECAP_CELLS)" TOP_DECAP_BIN_UM=$(TOP_DECAP_BIN_UM) \
 	  TOP_DECAP_MAX_DENSITY=$(TOP_DECAP_MAX_DENSITY) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) \
-	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_2_detail.log flow/top_detail.tcl
+	  $(OPENROAD_TOP_ROUTE) -log $(TOP_DIR)/logs/8_2_detail.log flow/top_detail.tcl
 
 # 8s threshold voltage swaps on the routed database, no new routing, used
 # when TOP_FINAL_SOURCE names it
@@ -298,9 +304,9 @@ $(TOP_DIR)/8_swap.stamp: $(TOP_DIR)/8_route.odb FORCE
 
 $(TOP_DIR)/8_swap.odb: $(TOP_DIR)/8_swap.stamp
 	$(top_back_env) TOP_SWAP_SETUP_MARGIN_PS=$(TOP_SWAP_SETUP_MARGIN_PS) TOP_SWAP_HOLD_MARGIN_PS=$(TOP_SWAP_HOLD_MARGIN_PS) \
-	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_swap.log flow/top_swap.tcl
+	  $(OPENROAD_TOP_ROUTE) -log $(TOP_DIR)/logs/8_swap.log flow/top_swap.tcl
 	SWAP_SOURCE=$(TOP_DIR)/8_route.odb SWAP_CELLS=$(TOP_DIR)/8_swap_cells.txt SWAP_OUTPUT=$@ \
-	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/8_swap_apply.log flow/swap_apply.tcl
+	  $(OPENROAD_TOP_ROUTE) -log $(TOP_DIR)/logs/8_swap_apply.log flow/swap_apply.tcl
 
 # 9 fill, final database, netlist and parasitics
 $(TOP_DIR)/9_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE) FORCE
@@ -308,7 +314,7 @@ $(TOP_DIR)/9_final.stamp: $(TOP_DIR)/$(TOP_FINAL_SOURCE) FORCE
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/9_final.stamp
 	$(top_back_env) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" FINAL_SOURCE=$(TOP_FINAL_SOURCE) \
-	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/9_final.log flow/top_final.tcl
+	  $(OPENROAD_TOP_ROUTE) -log $(TOP_DIR)/logs/9_final.log flow/top_final.tcl
 
 # GDS from the final DEF, the kit's cell layouts and the routed slice
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds flow/top_gds.py
