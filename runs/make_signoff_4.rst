@@ -97,14 +97,64 @@ and hold +3.9 ps in func, hold +9.3 ps in shift, with no pin over its
 slew limit (its report, reports/8_swap.txt). These are the flow's figures
 on its own extraction at both corners, not sign-off's.
 
+Final stage and sign-off
+------------------------
+
+make was started once more in the same clone after commit 8a1ba9e,
+which changed only run records and text, so every stage through the swap
+stage was kept by content and the top went on from its final stage. The
+final stage's own extraction gave setup +16.1 ps and hold +3.9 ps, the
+slices' pins reached at 328.2 to 331.3 ps at SS (239.1 to 241.7 ps at FF),
+and 652.9 ps of insertion and 85.9 ps of skew across both levels on the
+slices' views (452.3 and 56.2 ps at FF). The slice's sign-off run beside
+it ended SIGNOFF PASS again with the same figures.
+
+The top's whole sign-off run in make signoff ended SIGNOFF FAIL with 25
+checks passed, and its only failures were the two pending rows that no
+longer had anything to hold: slack (63 of 64 items) and electrical (19 of
+20 items) each failed on "nothing fails under the pending row: remove the
+row". Every slack and electrical item of the top passed: setup +15.2 ps
+at SS, hold +3.9 ps at FF, no slice pin over its 150 ps slew limit.
+Commit 439583a took the slack, electrical and record rows out of
+signoff/pending, and the top's sign-off was run again alone on the same
+build with ``--record`` (``signoff run signoff/encap_table.toml --record
+-j 5``): SIGNOFF OPEN, 27 checks passed, mutants open on its tool row (25
+of 30, mutant 29 undecided), and 18 figures written to runs/signoff.csv.
+
+=============================== ================= ==================
+figure, top, sign-off           make signoff 3    this run
+=============================== ================= ==================
+setup, SS, every mode           +22.7 ps          +15.2 ps
+hold, FF, every mode            -2.0 ps           +3.9 ps
+slice pins over 150 ps slew     7                 0
+clock latency, SS               --                563.6 ps
+clock skew, top                 --                51.2 ps
+cell area                       --                3,157.9 um2
+static drop                     1.08%             1.08%
+DRC, LVS                        clean             clean
+=============================== ================= ==================
+
+The own checks beside it (``build/signoff/checks.log``): ``make checks``
+and ``make checks_fail`` passed (scan shift through every chain of both
+levels, the four-state reset run, test muxes, SLVT share, floorplan, the
+gate-level memory test with a faulty macro at each level). Flat timing
+passed setup and hold in func, shift and mbist at SS and FF (setup
++17.8 ps at SS, hold +2.6 ps at FF in func and mbist, +5.7 ps in shift),
+with no pin of either level over a slew or load limit and 85.9 ps of skew
+at SS (53.8 ps at FF); it failed on insertion delay alone, 645.1 ps at SS
+against 595 ps (448.2 ps at FF). Its fail cases did not run, since make
+stopped at the failed pass run; commit 439583a keeps make going for
+them. The boundary comparison failed as before: the views differ from
+flat timing by up to 21.8 ps at SS (hold through ``u_slice3/init_done``)
+and 18.9 ps at FF (setup through ``u_slice1/init_done``).
+
 State at the end of this record
 -------------------------------
 
-The run was in the top's final stage when this record was committed, and
-was not finished: no top with these fixes has a sign-off run, flat timing
-or boundary comparison yet, so the top's figures in the README stay those
-of make signoff 3, and its slack and electrical rows stay in
-signoff/pending. The slice's sign-off figures above are this run's.
+The top of this build is signed off on every check but the mutant tool
+row. A ``make signoff`` from a clean checkout with an empty build folder
+at commit 439583a, with the top's route stages pinned at 10 threads as
+here, was started to give the README's figures from one command.
 
 Open from this run:
 
@@ -114,6 +164,5 @@ Open from this run:
   remove most of them; this run keeps the margin, since in make signoff 3
   one SI pair's shift hold fell from at least 40 ps at global route to
   +4.1 ps at sign-off.
-- The func SI buffers cost 13 ps of setup at global route through
-  legalisation; detailed routing gave it back (+16.1 ps at the swap
-  stage, against +22.7 ps at make signoff 3's sign-off).
+- Insertion delay (645.1 ps at SS) and the views' agreement with flat
+  timing (21.8 ps) stay in signoff/pending.

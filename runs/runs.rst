@@ -57,6 +57,8 @@ make_signoff_3, top         sign-off   +22.7     0          -2.0    0         0 
 make_signoff_3, flat        flat       +20.0     0          -2.0    --        --    --
 make_signoff_4, top         global     -21.9     -634.7     +11.9   0         --    --
 make_signoff_4, top swap    detailed   +16.1     0          +3.9    0         0     --
+make_signoff_4, top         sign-off   +15.2     0          +3.9    0         0     3,158
+make_signoff_4, flat        flat       +17.8     0          +2.6    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -103,8 +105,10 @@ has no row of its own since it compares views with flat timing.
 The make_signoff_4 rows are the top's route stage after repair on its
 global routes and its swap stage on its own extraction (hold at its
 worst corner), in the build from an empty folder at commits a989612 to
-9b9d82a, whose slice sign-off repeated make_signoff_3's figures and whose
-top was not finished in that run.
+9b9d82a, whose slice sign-off repeated make_signoff_3's figures; its top
+and flat rows are the same build finished after 8a1ba9e, the top's
+whole sign-off run with ``--record`` at commit 439583a (SIGNOFF OPEN, only
+the mutant tool row open) and its flat timing.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
