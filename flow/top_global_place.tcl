@@ -53,7 +53,11 @@ puts [format "place: register port fenced, %d cells in a %.1f um square at x %.1
 # The registers drive the slice's north pins with half the period, so each
 # copy stays over its own slice rather than near the bus source. A fence
 # as wide as the pins and one row high made global placement diverge.
-foreach slice [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $::env(TOP_SLICE_MASTER) ? $inst : [continue]}}]] {
+# The slices are taken in the order of their names: sorting the object
+# handles themselves would order them by memory address, which changes
+# from run to run.
+set slices [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $::env(TOP_SLICE_MASTER) ? $inst : [continue]}}]
+foreach slice [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices] {
   set index [string index [$slice getName] end]
   set low ""
   set high ""

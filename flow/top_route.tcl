@@ -165,6 +165,21 @@ estimate_parasitics -global_routing
 set after [slack_line "route: repaired"]
 puts $after
 
+# Setup once more after the legalisation round the SI buffers
+# Legalising the cells round the 4,003 func SI buffers of the build of
+# commit 439583a took setup from +2.8 to -41.9 ps on the global routes,
+# past the detailed routing gate. Buffers are not removed here, so the
+# hold buffers stay, and the global routes follow each move.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning \
+  -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_setup.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+set after [slack_line "route: setup repaired after legalisation"]
+puts $after
+
 global_connect
 write_db $::env(DESIGN_DIR)/8_1_grt.odb
 set handle [open $reports/8_1_grt.txt w]
