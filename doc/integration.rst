@@ -92,18 +92,19 @@ buffer input and no wire. The sign-off constraints drive ``clk`` from
 west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, delayed with pad buffers to the
 slices' mean register arrival. The figures below are flat timing of both
-levels on their extraction in func mode, in ``make signoff`` at commit
-20912be (runs/make_signoff_3.rst), except the slice pins' arrival, which
-is the clock stage's estimate of the same build.
+levels on their extraction in func mode, in make signoff 4
+(runs/make_signoff_4.rst), except the slice pins' arrival, which is the
+top's final stage on its own extraction with the slices' views, in the
+same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          309.8 to 310.7   219.6 to 220.4
-to the slices' registers           557.6 to 651.0   393.4 to 453.2
-to the top's registers             575.0 to 626.9   396.4 to 437.4
-insertion delay, both levels       651.0            453.2
-skew, both levels                  93.4             59.8
+to each slice's clock pin          328.2 to 331.3   239.1 to 241.7
+to the slices' registers           559.2 to 645.1   394.4 to 448.2
+to the top's registers             575.7 to 629.8   396.2 to 439.1
+insertion delay, both levels       645.1            448.2
+skew, both levels                  85.9             53.8
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks

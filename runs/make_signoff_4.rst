@@ -144,7 +144,11 @@ with no pin of either level over a slew or load limit and 85.9 ps of skew
 at SS (53.8 ps at FF); it failed on insertion delay alone, 645.1 ps at SS
 against 595 ps (448.2 ps at FF). Its fail cases did not run, since make
 stopped at the failed pass run; commit 439583a keeps make going for
-them. The boundary comparison failed as before: the views differ from
+them. They were run afterwards on the same
+databases (``make -o`` on both final databases, so that no stage was
+rebuilt): ``flat_timing_fails`` failed as expected on all four inputs
+and ``boundary_fails`` failed as expected. The boundary comparison
+failed as before: the views differ from
 flat timing by up to 21.8 ps at SS (hold through ``u_slice3/init_done``)
 and 18.9 ps at FF (setup through ``u_slice1/init_done``).
 
@@ -154,7 +158,8 @@ State at the end of this record
 The top of this build is signed off on every check but the mutant tool
 row. A ``make signoff`` from a clean checkout with an empty build folder
 at commit 439583a, with the top's route stages pinned at 10 threads as
-here, was started to give the README's figures from one command.
+here, was started to give the README's figures from one command
+(runs/make_signoff_5.rst).
 
 Open from this run:
 
