@@ -152,6 +152,16 @@ failed as before: the views differ from
 flat timing by up to 21.8 ps at SS (hold through ``u_slice3/init_done``)
 and 18.9 ps at FF (setup through ``u_slice1/init_done``).
 
+Release runs
+------------
+
+The release bars were applied to this build afterwards with the
+configuration of commit fa6e5c0, each level with its own ``--out``
+(``signoff run signoff/<level>.toml --release -j 4``). encap_slice:
+SIGNOFF PASS, 28 checks passed. encap_table: SIGNOFF FAIL, 28 checks
+passed and mutants failed, since a release run allows no open row; its
+record check passed, 20 of 20 figures within 2% of runs/signoff.csv.
+
 State at the end of this record
 -------------------------------
 
