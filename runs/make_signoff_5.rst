@@ -56,3 +56,57 @@ Second attempt, at fa6e5c0
 make was started again in the same clone at fa6e5c0. The slice's stages
 were kept, since their inputs were unchanged by content, and the top was
 built again from its placement.
+
+With the fences in name order the clock stage gave +5.9 ps of setup and
+-1.5 ps of hold, 631.5 ps of insertion and 96.4 ps of skew across both
+levels at SS. The route stage put 767 buffers on SI pins in shift and
+4,001 in func. Before the func pass setup was -0.9 ps on the global
+routes; after the legalisation it was -83.4 ps (TNS -5,088.3 ps), and the
+new setup repair took it to -68.7 ps (TNS -2,747.9 ps) with hold -3.6 ps.
+The detailed routing stage stopped at its gate again.
+
+Locking the cells during legalisation
+-------------------------------------
+
+To see whether the loss came from legalisation moving the clock stage's
+cells, the route stage was run once more in the same clone with every
+cell that kept its master locked during each legalisation, so that only
+new and resized cells could move (a change to ``flow/top_route.tcl`` that
+was not committed). 20,161 cells were locked at the first legalisation
+and 26,216 at the second. Setup came out at -81.2 ps after the first and
+-66.5 ps after the setup repair (hold +12.4 ps): within 3 ps of the run
+without locks, so legalisation of the old cells is not the cause, and
+the change was dropped.
+
+The same route stage database (8_1_grt.odb), timed alone in func mode,
+gives:
+
+=================================== ==================
+parasitics                          setup, SS
+=================================== ==================
+placement estimates                 +36.3 ps
+the stage's incremental global      -66.5 ps
+routes
+a fresh global route (no overflow)  -65.7 ps
+=================================== ==================
+
+The worst path on the global routes runs from
+``u_reg_port.access_word[13]`` to ``u_reg_block.read_value[9]`` through
+a chain of repair buffers, where one stage (``place4613``, ``BUFx16f``)
+takes 182.8 ps on the global routes and 133.7 ps on placement estimates
+with 3.3 to 3.5 fF of load. The cause of the gap between the estimates
+was not found in this run. In make signoff 4 the same step read
+-21.9 ps, and detailed routing and extraction gave +16.1 ps at the swap
+stage, so the gate at -40 ps on global routes may stop tops that would
+close; it is kept, since a routed top at -66 ps has not been seen to
+close.
+
+State
+-----
+
+No top was routed from this build. The figures in the README remain
+those of make signoff 4 (runs/make_signoff_4.rst). Commit fa6e5c0 stays:
+its fence order makes the top's placement repeat, and its setup repair
+after legalisation gained 15 ps in both runs (-83.4 to -68.7 ps and
+-81.2 to -66.5 ps). A ``make signoff`` of one commit from an empty build
+folder that reaches the top's sign-off remains open.

@@ -60,6 +60,8 @@ make_signoff_4, top swap    detailed   +16.1     0          +3.9    0         0 
 make_signoff_4, top         sign-off   +15.2     0          +3.9    0         0     3,158
 make_signoff_4, flat        flat       +17.8     0          +2.6    --        --    --
 make_signoff_5, top, 1      global     -41.9     -136.0     +7.8    0         --    --
+make_signoff_5, top, 2      global     -68.7     -2,747.9   -3.6    0         --    --
+make_signoff_5, top, locks  global     -66.5     -2,632.6   +12.4   0         --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -109,10 +111,12 @@ worst corner), in the build from an empty folder at commits a989612 to
 9b9d82a, whose slice sign-off repeated make_signoff_3's figures; its top
 and flat rows are the same build finished after 8a1ba9e, the top's
 whole sign-off run with ``--record`` at commit 439583a (SIGNOFF OPEN, only
-the mutant tool row open) and its flat timing. The make_signoff_5 row
-is the top's route stage in the build from an empty folder at 439583a,
-after the SI passes and legalisation, where the detailed routing gate
-stopped it.
+the mutant tool row open) and its flat timing. The make_signoff_5 rows
+are the top's route stage in the build from an empty folder at 439583a
+(1) and again from the top's placement at fa6e5c0 (2), and a trial of
+fa6e5c0 with the unchanged cells locked while legalising (locks), each
+after the SI passes, legalisation and the setup repair where there was
+one, at which the detailed routing gate stopped it.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
