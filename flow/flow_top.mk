@@ -2,9 +2,9 @@
 
 TOP_DESIGN = encap_table
 TOP_DIR = $(BUILD)/encap_table
-# Threads are pinned, since the placer and the router give results that
-# depend on the count: stages up to the clock tree run at TOP_THREADS,
-# global route, detailed route, swaps and the final stage at
+# Threads are pinned at the counts of make signoff 4, so that a rebuild
+# runs each stage as that run did: stages up to the clock tree at
+# TOP_THREADS, global route, detailed route, swaps and the final stage at
 # TOP_ROUTE_THREADS.
 TOP_THREADS ?= 4
 TOP_ROUTE_THREADS ?= 10
