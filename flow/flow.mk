@@ -219,26 +219,38 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/slice_gds.py
 
 # 10 abstract and timing views for the top, one corner a session
 # Slews at the slice pins, ps: the clock pin's is the top tap's at SS
-# (24.2 to 24.7 ps on the routed top of make signoff at commit cab5e18).
+# (24.2 to 24.7 ps on the routed top of make signoff at commit cab5e18;
+# 17.9 to 18.3 at TT and 14.9 to 15.3 at FF in make signoff 6, which moves
+# the slack through the slice pins by about 1 ps, runs/slice_views_3.rst).
 # The check arcs are tables over the data input slews listed, and the
 # views hold the top to the inputs' limit, the last of them, and to the
-# kit's 320 ps on the outputs. The fast view, which decides hold, takes
-# each output's earliest arrival (runs/slice_views_1.rst).
+# kit's 320 ps on the outputs. A model has one clock-to-output arc at each
+# output, so each corner has two views: the late one with each output's
+# latest arrival, read for setup, and the early one with its earliest,
+# read for hold (read_liberty -max and -min). The view of a corner that
+# the top's flow and sign-off read, one a corner, is the late one at SS
+# and TT and the early one at FF, which decides hold (runs/slice_views_1.rst).
 SLICE_VIEW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_io.sdc
 SLICE_VIEW_CLK_SLEW_PS = 25
 SLICE_VIEW_CHECK_SLEWS_PS = 0 40 80 150
 SLICE_VIEW_INPUT_SLEW_LIMIT_PS = 150
 SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS = 320
 # the merge of one corner's models: $(1) folder, $(2) corner, $(3) output
-# arcs (max or min), $(4) view
+# arcs (max or min), $(4) view, $(5) further options
 slice_view_merge = python3 flow/view_merge.py \
   $(foreach slew,$(SLICE_VIEW_CHECK_SLEWS_PS),--model $(slew)=$(1)/$(SLICE_TOP)_$(2)_slew$(slew).lib) \
   --derate $(1)/$(SLICE_TOP)_$(2)_derate.txt --arrivals $(1)/$(SLICE_TOP)_$(2)_outputs.txt --output-arcs $(3) \
-  --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) --output $(4)
+  --input-slew-limit $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) --output-slew-limit $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) --output $(4) $(5)
 view_env = VIEW_CLK_SLEW_PS=$(SLICE_VIEW_CLK_SLEW_PS) VIEW_CHECK_SLEWS_PS="$(SLICE_VIEW_CHECK_SLEWS_PS)"
+SLICE_VIEW_SETTINGS = $(SLICE_VIEW_CLK_SLEW_PS) '$(SLICE_VIEW_CHECK_SLEWS_PS)' $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS) early-late
+# the early and late view of one corner: $(1) folder, $(2) corner, $(3) view stem
+slice_view_pair = for side in early:min late:max; do \
+	    IFS=: read name arcs <<< "$$side"; \
+	    $(call slice_view_merge,$(1),$(2),$$arcs,$(3)_$$name.lib,--library-name $$(basename $(3))_$$name) || exit 1; \
+	  done
 slice_view_libs = $(KIT_LIBS_$(1)) $(call macro_libs,$(SLICE_MACROS))
 $(SLICE_DIR)/views_final.stamp: $(SLICE_DIR)/6_final.odb FORCE
-	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(SLICE_VIEW_CLK_SLEW_PS) '$(SLICE_VIEW_CHECK_SLEWS_PS)' $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
+	$(call input_stamp,$< $(SLICE_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(SLICE_VIEW_SETTINGS))
 
 $(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
 	@for view in slow:SS:1:max typical:TT:0:max fast:FF:0:min; do \
@@ -250,6 +262,7 @@ $(SLICE_DIR)/$(SLICE_TOP)_slow.lib: $(SLICE_DIR)/views_final.stamp
 	  SLICE_BUILD=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/10_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	  $(call slice_view_merge,$(SLICE_DIR),$${corner},$$arcs,$(SLICE_DIR)/$(SLICE_TOP)_$${corner}.lib) || exit 1; \
+	  $(call slice_view_pair,$(SLICE_DIR),$${corner},$(SLICE_DIR)/$(SLICE_TOP)_$${corner}); \
 	done
 
 # layout picture of the routed slice

@@ -96,7 +96,7 @@ ifeq ($(TOP_SLICE_STAGE),final)
 $(SLICE_LEF): $(TOP_SLICE_LIB_SLOW)
 else
 $(SLICE_DIR)/views.stamp: $(TOP_SLICE_SOURCE) FORCE
-	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS) $(SLICE_VIEW_CLK_SLEW_PS) '$(SLICE_VIEW_CHECK_SLEWS_PS)' $(SLICE_VIEW_INPUT_SLEW_LIMIT_PS) $(SLICE_VIEW_OUTPUT_SLEW_LIMIT_PS))
+	$(call input_stamp,$< $(TOP_VIEW_SDC) flow/views.tcl flow/view_merge.py,$(TOP_VIEW_CORNERS) $(TOP_SLICE_CLOCKS) $(SLICE_VIEW_SETTINGS))
 
 $(SLICE_LEF): $(SLICE_DIR)/views.stamp
 	for corner in $(TOP_VIEW_CORNERS); do \
@@ -429,19 +429,21 @@ place: top_place
 
 .PHONY: slice_views top_synth top_floorplan top_pdn top_scan top_place top_image
 # slice views against flat timing: slack through every slice pin, func mode
+# The view session reads each corner's late view for setup and its early
+# view for hold.
 BOUNDARY_DIR = $(BUILD)/boundary
 BOUNDARY_LIMIT_PS = 10
 define boundary_session
-case $(2) in slow) libs="$(call flat_libs,SS)"; view=$(TOP_SLICE_LIB_SLOW);; fast) libs="$(call flat_libs,FF)"; view=$(TOP_SLICE_LIB_FAST);; esac; \
-[ $(1) = view ] && libs="$$libs $$view"; \
+case $(2) in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
 BOUNDARY_LEVEL=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_LIBS="$$libs" BOUNDARY_REPORT=$(BOUNDARY_DIR)/$(1)_$(2).txt \
+  BOUNDARY_VIEW_LATE=$(SLICE_DIR)/$(SLICE_TOP)_$(2)_late.lib BOUNDARY_VIEW_EARLY=$(SLICE_DIR)/$(SLICE_TOP)_$(2)_early.lib \
   BOUNDARY_TOP_NETLIST=$(TOP_DIR)/6_final.v BOUNDARY_SLICE_NETLIST=$(SLICE_DIR)/6_final.v \
   BOUNDARY_TOP_SPEF=$(TOP_DIR)/6_final.spef BOUNDARY_SLICE_SPEF=$(SLICE_DIR)/6_final.spef \
   BOUNDARY_SDC="$(call top_sdc,func)" \
   sta -no_init -no_splash -exit -threads 1 scripts/boundary_slack.tcl > $(BOUNDARY_DIR)/$(1)_$(2).log 2>&1
 endef
 
-boundary_timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb
+boundary_timing: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/$(SLICE_TOP)_slow.lib
 	@mkdir -p $(BOUNDARY_DIR); status=0; pids=""; \
 	for corner in slow fast; do \
 	  for level in view flat; do \

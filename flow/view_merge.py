@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--arrivals", help="arrivals by output, from flow/views.tcl")
     parser.add_argument("--output-arcs", choices=("max", "min"), default="max",
                         help="latest arrival as the model gives it, or the earliest")
+    parser.add_argument("--library-name", help="name of the view's library, in place of the model's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if args.output_arcs == "min" and not args.arrivals:
@@ -248,6 +249,11 @@ def main():
     if first < 0:
         fail("no lu_table_template in the model")
     text = text[:first] + template + text[first:]
+
+    if args.library_name:
+        text, count = re.subn(r"^library\s*\(\s*\w+\s*\)", f"library ({args.library_name})", text, count=1)
+        if count != 1:
+            fail("no library name in the model")
 
     missing = sorted(set(derates) - set(groups[-1]))
     if missing:

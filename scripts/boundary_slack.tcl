@@ -26,9 +26,15 @@ puts "boundary: $level timing at $::env(BOUNDARY_CORNER)"
 # sessions lose the same pessimism and a pin's slack is its worst path's.
 sta::set_crpr_enabled 0
 if {[catch {
-  # Read the libraries, with the slice's view where the slice is a block
+  # Read the libraries, with the slice's views where the slice is a block
+  # Each corner has a late view, read for setup, and an early view, read
+  # for hold, since a view has one clock-to-output arc at each output.
   foreach lib $::env(BOUNDARY_LIBS) {
     read_liberty [need $lib]
+  }
+  if {$level eq "view"} {
+    read_liberty -max [need $::env(BOUNDARY_VIEW_LATE)]
+    read_liberty -min [need $::env(BOUNDARY_VIEW_EARLY)]
   }
   if {$level eq "flat"} {
     read_verilog [need $::env(BOUNDARY_SLICE_NETLIST)]
@@ -50,6 +56,15 @@ if {[catch {
     read_sdc [need $sdc]
   }
   set_propagated_clock [all_clocks]
+
+  # Leave out the paths from and to the top's ports
+  # The port delays are timed from the register nearest the mean clock
+  # arrival (at_mean_arrival), chosen among the registers that a session
+  # sees: the top's alone with the views, the slices' too in flat timing.
+  # The two references differ by several ps, which would shift every port
+  # path without any fault of the views (runs/slice_views_3.rst).
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
 } message]} {
   fail "can't run: $message"
 }

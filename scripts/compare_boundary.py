@@ -41,6 +41,11 @@ flat = read(arguments.flat)
 if set(view) != set(flat):
     fail(f"the reports list different pins ({len(set(view) ^ set(flat))} differ)")
 
+# pins that neither session times, such as those on port paths alone
+untimed = [pin for pin in view if view[pin] == (None, None) and flat[pin] == (None, None)]
+print(f"boundary: {arguments.label} {len(view) - len(untimed)} of {len(view)} pins timed, "
+      f"{len(untimed)} with no path in either session")
+
 # compare setup and hold slack where both sessions time the pin
 worst = {}
 for check, index in (("setup", 0), ("hold", 1)):

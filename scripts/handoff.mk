@@ -77,7 +77,10 @@ $(HANDOFF_SLICE)/$(SLICE_TOP).lef $(HANDOFF_SLICE)/$(SLICE_TOP).v $(HANDOFF_SLIC
 # The slice's models are written as the top's flow writes them (flow/views.tcl
 # and flow/view_merge.py), with the same slews, limits and derated check
 # arcs, so that the chip reads the slice as the top was signed off with it.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib) &: $(HANDOFF_SLICE)/$(SLICE_TOP).spef
+# Each corner also has its early and late model, for a reader that loads
+# one for hold and one for setup.
+HANDOFF_SLICE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,_ _early _late,$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner)$(side:_=).lib))
+$(HANDOFF_SLICE_LIBS) &: $(HANDOFF_SLICE)/$(SLICE_TOP).spef
 	@mkdir -p $(HANDOFF_SLICE)/models
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(SLICE_TOP) timing model at $$corner"; \
@@ -88,8 +91,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib)
 	  $(OPENROAD_HANDOFF) -log $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -n 20 $(HANDOFF_DIR)/logs/$(SLICE_TOP)_$$corner.log; exit 1; }; \
 	  $(call slice_view_merge,$(HANDOFF_SLICE)/models,$${corner},$$([ $$corner = ff ] && echo min || echo max),$(HANDOFF_SLICE)/$(SLICE_TOP)_$${corner}.lib) || exit 1; \
+	  $(call slice_view_pair,$(HANDOFF_SLICE)/models,$${corner},$(HANDOFF_SLICE)/$(SLICE_TOP)_$${corner}); \
 	done
-	$(call handoff_record,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib))
+	$(call handoff_record,$(HANDOFF_SLICE_LIBS))
 
 $(HANDOFF_SLICE)/$(SLICE_TOP).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(mode).sdc) &: $(HANDOFF_SLICE)/inputs.stamp
 	$(call handoff_copies,$(SLICE_TOP),$(SLICE_DIR))
@@ -112,7 +116,8 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/
 
 # List every view in the manifest
 handoff_views = $(foreach kind,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(1)$(kind))
-HANDOFF_FILES = $(call handoff_views,$(HANDOFF_SLICE)/$(SLICE_TOP)) $(call handoff_views,$(HANDOFF_TOP)/$(TOP_DESIGN))
+HANDOFF_FILES = $(call handoff_views,$(HANDOFF_SLICE)/$(SLICE_TOP)) $(filter-out $(call handoff_views,$(HANDOFF_SLICE)/$(SLICE_TOP)),$(HANDOFF_SLICE_LIBS)) \
+  $(call handoff_views,$(HANDOFF_TOP)/$(TOP_DESIGN))
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --record $(HANDOFF_DIR)/built.txt \
@@ -132,7 +137,7 @@ check_handoff: $(HANDOFF_DIR)/manifest.csv
 	@status=0; \
 	$(call handoff_check,$(TOP_DESIGN),$(HANDOFF_TOP)/$(TOP_DESIGN).lef,$(call handoff_libs,$(HANDOFF_TOP)/$(TOP_DESIGN)),$(HANDOFF_TOP)/$(TOP_DESIGN).v) \
 	  2>&1 | grep '^handoff'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	$(call handoff_check,$(SLICE_TOP),$(HANDOFF_SLICE)/$(SLICE_TOP).lef,$(call handoff_libs,$(HANDOFF_SLICE)/$(SLICE_TOP)),$(HANDOFF_SLICE)/$(SLICE_TOP).v) \
+	$(call handoff_check,$(SLICE_TOP),$(HANDOFF_SLICE)/$(SLICE_TOP).lef,$(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE)/$(SLICE_TOP).v) \
 	  2>&1 | grep '^handoff'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 

@@ -24,6 +24,8 @@ NOTES = {
     "spef": f"one extraction, because the kit has one set of rules ({RULES}, one model), serves ss, tt and ff",
     "liberty": "write_timing_model with the extracted wires and propagated clocks, "
                "from the mbist and io constraints without driving cells, case analysis or derates",
+    "liberty early": "the slice's model of the corner with each output's earliest arrival, for hold (read_liberty -min)",
+    "liberty late": "the slice's model of the corner with each output's latest arrival, for setup (read_liberty -max)",
     "sdc": "the mode's constraints joined with the drive and io constraints, which take the mean clock arrival from /opt/signoff/sdc.tcl",
 }
 
@@ -52,6 +54,8 @@ def classify(level, name):
         (r"\.v$", "netlist", "", ""),
         (r"\.spef$", "spef", "ss tt ff", ""),
         (r"_(ss|tt|ff)\.lib$", "liberty", None, ""),
+        (r"_(ss|tt|ff)_early\.lib$", "liberty early", None, ""),
+        (r"_(ss|tt|ff)_late\.lib$", "liberty late", None, ""),
         (r"_(func|shift|mbist)\.sdc$", "sdc", "", None),
     ]
     for pattern, kind, corner, mode in patterns:
