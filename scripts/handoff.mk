@@ -35,20 +35,30 @@ define handoff_abstract
 	$(call handoff_record,$(@D)/$(1).lef $(@D)/$(1).v $(@D)/$(1).spef)
 endef
 
-# Write one timing model a corner, each in a session of its own: $(1)
-# level, $(2) final database, $(3) SDC, $(4) views beside the kit's, with
-# CORNER for the corner's name
+# Write the timing models of each corner, each corner in a session of its
+# own: $(1) level, $(2) final database, $(3) SDC, $(4) views beside the
+# kit's, $(5) late and $(6) early views of blocks, with CORNER for the
+# corner's name. The session writes the late model and the arrivals at
+# the outputs, from which scripts/handoff_early.py writes the early model
+# and the corner's single model: the late one at SS and TT, the early one
+# at FF, the corner that decides hold.
+handoff_models = $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,_ _early _late,$(1)_$(corner)$(side:_=).lib))
 define handoff_liberty
 	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: $(1) timing model at $$corner"; \
+	  echo "handoff: $(1) timing models at $$corner"; \
 	  case $$corner in ss) kit="$(KIT_LIBS_SS)";; tt) kit="$(KIT_LIBS_TT)";; ff) kit="$(KIT_LIBS_FF)";; esac; \
 	  HANDOFF_LEVEL=$(1) HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(@D) HANDOFF_CORNER=$$corner \
-	  HANDOFF_LIBS="$$kit $(subst CORNER,$$corner,$(4))" HANDOFF_SDC="$(3)" \
+	  HANDOFF_LIBS="$$kit $(subst CORNER,$${corner},$(4))" HANDOFF_SDC="$(3)" \
+	  HANDOFF_LATE_LIBS="$(subst CORNER,$${corner},$(5))" HANDOFF_EARLY_LIBS="$(subst CORNER,$${corner},$(6))" \
 	  HANDOFF_SPEF=$(@D)/$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD_HANDOFF) -log $(HANDOFF_DIR)/logs/$(1)_$$corner.log scripts/handoff_liberty.tcl > /dev/null \
 	    || { tail -n 20 $(HANDOFF_DIR)/logs/$(1)_$$corner.log; exit 1; }; \
+	  python3 scripts/handoff_early.py --late $(@D)/$(1)_$${corner}_late.lib \
+	    --arrivals $(@D)/models/$(1)_$${corner}_outputs.txt --early $(@D)/$(1)_$${corner}_early.lib \
+	    --library $(1)_$$corner --single $(@D)/$(1)_$$corner.lib \
+	    --single-side $$([ $$corner = ff ] && echo early || echo late) || exit 1; \
 	done
-	$(call handoff_record,$(foreach corner,$(HANDOFF_CORNERS),$(@D)/$(1)_$(corner).lib))
+	$(call handoff_record,$(call handoff_models,$(@D)/$(1)))
 endef
 
 # Copy the layout and join each mode's constraints into one file: $(1)
@@ -65,7 +75,7 @@ endef
 
 HANDOFF_SLICE_SDC = constraints/$(SLICE_TOP)_mbist.sdc constraints/$(SLICE_TOP)_io.sdc
 HANDOFF_TOP_SDC = constraints/$(TOP_DESIGN)_mbist.sdc constraints/$(TOP_DESIGN)_io.sdc
-HANDOFF_SCRIPTS = scripts/handoff_abstract.tcl scripts/handoff_liberty.tcl
+HANDOFF_SCRIPTS = scripts/handoff_abstract.tcl scripts/handoff_liberty.tcl scripts/handoff_early.py
 
 # Build the slice's views
 $(HANDOFF_SLICE)/inputs.stamp: FORCE
@@ -79,7 +89,7 @@ $(HANDOFF_SLICE)/$(SLICE_TOP).lef $(HANDOFF_SLICE)/$(SLICE_TOP).v $(HANDOFF_SLIC
 # arcs, so that the chip reads the slice as the top was signed off with it.
 # Each corner also has its early and late model, for a reader that loads
 # one for hold and one for setup.
-HANDOFF_SLICE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,_ _early _late,$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner)$(side:_=).lib))
+HANDOFF_SLICE_LIBS = $(call handoff_models,$(HANDOFF_SLICE)/$(SLICE_TOP))
 $(HANDOFF_SLICE_LIBS) &: $(HANDOFF_SLICE)/$(SLICE_TOP).spef
 	@mkdir -p $(HANDOFF_SLICE)/models
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -107,9 +117,9 @@ $(HANDOFF_TOP)/inputs.stamp: FORCE
 $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_TOP)/$(TOP_DESIGN).v $(HANDOFF_TOP)/$(TOP_DESIGN).spef &: $(HANDOFF_TOP)/inputs.stamp
 	$(call handoff_abstract,$(TOP_DESIGN),$(TOP_DIR)/6_final.odb)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/$(TOP_DESIGN)_$(corner).lib) &: $(HANDOFF_TOP)/$(TOP_DESIGN).spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/$(SLICE_TOP)_$(corner).lib)
-	$(call handoff_liberty,$(TOP_DESIGN),$(TOP_DIR)/6_final.odb,$(HANDOFF_TOP_SDC),$(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)) $(HANDOFF_SLICE)/$(SLICE_TOP)_CORNER.lib)
+HANDOFF_TOP_LIBS = $(call handoff_models,$(HANDOFF_TOP)/$(TOP_DESIGN))
+$(HANDOFF_TOP_LIBS) &: $(HANDOFF_TOP)/$(TOP_DESIGN).spef $(HANDOFF_SLICE_LIBS)
+	$(call handoff_liberty,$(TOP_DESIGN),$(TOP_DIR)/6_final.odb,$(HANDOFF_TOP_SDC),$(call macro_libs,$(TOP_MACROS) $(SLICE_MACROS)),$(HANDOFF_SLICE)/$(SLICE_TOP)_CORNER_late.lib,$(HANDOFF_SLICE)/$(SLICE_TOP)_CORNER_early.lib)
 
 $(HANDOFF_TOP)/$(TOP_DESIGN).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP_DESIGN)_$(mode).sdc) &: $(HANDOFF_TOP)/inputs.stamp
 	$(call handoff_copies,$(TOP_DESIGN),$(TOP_DIR))
@@ -117,7 +127,7 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/
 # List every view in the manifest
 handoff_views = $(foreach kind,.gds .lef .v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(1)$(kind))
 HANDOFF_FILES = $(call handoff_views,$(HANDOFF_SLICE)/$(SLICE_TOP)) $(filter-out $(call handoff_views,$(HANDOFF_SLICE)/$(SLICE_TOP)),$(HANDOFF_SLICE_LIBS)) \
-  $(call handoff_views,$(HANDOFF_TOP)/$(TOP_DESIGN))
+  $(call handoff_views,$(HANDOFF_TOP)/$(TOP_DESIGN)) $(filter-out $(call handoff_views,$(HANDOFF_TOP)/$(TOP_DESIGN)),$(HANDOFF_TOP_LIBS))
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --record $(HANDOFF_DIR)/built.txt \
@@ -131,11 +141,10 @@ HANDOFF_CHECK = openroad -no_init -exit -threads 1
 handoff_check = CHECK_LEVEL=$(1) CHECK_LEF=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4) \
   CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_KIT_LIBS="$(KIT_LIBS_SS)" \
   $(HANDOFF_CHECK) scripts/check_handoff.tcl
-handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 
 check_handoff: $(HANDOFF_DIR)/manifest.csv
 	@status=0; \
-	$(call handoff_check,$(TOP_DESIGN),$(HANDOFF_TOP)/$(TOP_DESIGN).lef,$(call handoff_libs,$(HANDOFF_TOP)/$(TOP_DESIGN)),$(HANDOFF_TOP)/$(TOP_DESIGN).v) \
+	$(call handoff_check,$(TOP_DESIGN),$(HANDOFF_TOP)/$(TOP_DESIGN).lef,$(HANDOFF_TOP_LIBS),$(HANDOFF_TOP)/$(TOP_DESIGN).v) \
 	  2>&1 | grep '^handoff'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(call handoff_check,$(SLICE_TOP),$(HANDOFF_SLICE)/$(SLICE_TOP).lef,$(HANDOFF_SLICE_LIBS),$(HANDOFF_SLICE)/$(SLICE_TOP).v) \
 	  2>&1 | grep '^handoff'; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \

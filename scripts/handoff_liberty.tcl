@@ -20,6 +20,14 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 
+# The slice's late views time setup and its early views hold
+foreach lib $::env(HANDOFF_LATE_LIBS) {
+  read_liberty -max $lib
+}
+foreach lib $::env(HANDOFF_EARLY_LIBS) {
+  read_liberty -min $lib
+}
+
 # Read the constraints without driving cells
 # write_timing_model counts the clock port's driving cell into every arc,
 # so set_driving_cell is skipped while the SDC is read.
@@ -49,6 +57,70 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 
-# Write the model
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
-puts "handoff: wrote $out/${level}_$corner.lib"
+# Write the late model
+# Its clock-to-output arcs are the latest arrival at each output.
+write_timing_model -library_name ${level}_${corner}_late -cell_name $level $out/${level}_${corner}_late.lib
+puts "handoff: wrote $out/${level}_${corner}_late.lib"
+
+# Earliest and latest arrival at each output from each clock
+# scripts/handoff_early.py moves each clock-to-output arc of the late
+# model by the earliest less the latest arrival from its clock. Paths
+# that start at an input port belong to the combinational arcs, which
+# keep their values, and are left out.
+set inputs {}
+foreach port [all_inputs] {
+  dict set inputs [get_full_name $port] 1
+}
+sta::worst_slack_cmd max
+file mkdir $out/models
+set arrivals $out/models/${level}_${corner}_outputs.txt
+set handle [open $arrivals w]
+puts $handle "# port clock transition latest earliest, ps"
+set count 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set pin [sta::find_pin $name]
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp "\[\\^v\]$side (\\S+) " [$path tag] -> clock]} {
+            continue
+          }
+          set start [get_full_name [[$path start_path] pin]]
+          if {[dict exists $inputs $start]} {
+            continue
+          }
+          set time [expr {[$path arrival] * 1e12}]
+          set key [list $clock $rf $side]
+          if {![dict exists $found $key] || ($side eq "max" && $time > [dict get $found $key])
+              || ($side eq "min" && $time < [dict get $found $key])} {
+            dict set found $key $time
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  dict for {key time} $found {
+    lassign $key clock rf side
+    if {$side ne "max"} {
+      continue
+    }
+    if {![dict exists $found [list $clock $rf min]]} {
+      puts "handoff: FAIL $name has no earliest arrival from $clock"
+      exit 1
+    }
+    puts $handle [format "%s %s %s %.3f %.3f" $name $clock $rf $time [dict get $found [list $clock $rf min]]]
+    incr count
+  }
+}
+close $handle
+if {$count == 0} {
+  puts "handoff: FAIL no arrival at any output"
+  exit 1
+}
+puts "handoff: $count arrivals in $arrivals"

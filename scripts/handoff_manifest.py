@@ -23,9 +23,10 @@ NOTES = {
     "netlist": "write_verilog on the final database without fillers, decaps and taps (LEF classes CORE SPACER and CORE WELLTAP)",
     "spef": f"one extraction, because the kit has one set of rules ({RULES}, one model), serves ss, tt and ff",
     "liberty": "write_timing_model with the extracted wires and propagated clocks, "
-               "from the mbist and io constraints without driving cells, case analysis or derates",
-    "liberty early": "the slice's model of the corner with each output's earliest arrival, for hold (read_liberty -min)",
-    "liberty late": "the slice's model of the corner with each output's latest arrival, for setup (read_liberty -max)",
+               "from the mbist and io constraints without driving cells, case analysis or derates; "
+               "the late model at ss and tt, the early one at ff",
+    "liberty early": "the corner's model with each clock-to-output arc at the output's earliest arrival, for hold (read_liberty -min)",
+    "liberty late": "the corner's model with each clock-to-output arc at the output's latest arrival, for setup (read_liberty -max)",
     "sdc": "the mode's constraints joined with the drive and io constraints, which take the mean clock arrival from /opt/signoff/sdc.tcl",
 }
 
