@@ -23,6 +23,8 @@ netlist                         ``<level>.v``                               ``wr
 parasitics                      ``<level>.spef``                            ``extract_parasitics``, as in the final
                                                                             stage
 timing model, SS, TT and FF     ``<level>_{ss,tt,ff}.lib``                  ``write_timing_model``, one session a corner
+early and late timing models    ``<level>_{ss,tt,ff}_{early,late}.lib``     the same session, the early model with each
+                                                                            output's arcs moved to its earliest arrival
 constraints, each mode          ``<level>_{func,shift,mbist}.sdc``          the mode's constraints with the drive and
                                                                             I/O constraints
 =============================== =========================================== ==========================================
@@ -47,20 +49,36 @@ changes. Note the following before you use the views.
   derates (10% on its SRAMs) take from that input added, since a Liberty
   check arc takes no derate from the reader. Every data input carries a
   150 ps slew limit and every output the kit's 320 ps. The
-  clock-to-output arcs carry no derate; they are the latest arrivals at
-  SS and TT, and the earliest at FF, the corner that decides hold. Against
-  flat timing they agree within 10 ps at FF on all but a few pins, and at
-  SS hold through an output is up to 22 ps optimistic
-  (runs/slice_views_1.rst).
-* The top's model is written with the slice's own models of the same
-  corner bound to the four slice instances.
+  clock-to-output arcs carry no derate.
+* A Liberty model has one clock-to-output arc at each output, so each
+  corner has two models beside the one named for the corner: the late
+  model, with each output's latest arrival, and the early model, with
+  its earliest. Read the late one for setup and the early one for hold
+  (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min`` of the same
+  corner). The model named for the corner is the late one at SS and TT
+  and the early one at FF, the corner that decides hold; the top was
+  built and signed off with the slice's models named for the corner,
+  since the sign-off command reads one model a corner. Read alone, such
+  a model times the other check through an output with the other
+  arrival: at SS hold through a slice output was up to 21.8 ps
+  optimistic, at FF setup 13.6 ps, both at the corner that decides
+  neither check (runs/slice_views_3.rst). With the early and late slice
+  models, slack through every slice pin on a register path agrees with
+  flat timing within 4.8 ps at SS and 4.3 ps at FF (``make
+  boundary_timing`` in make signoff 7, runs/make_signoff_7.rst).
+* The top's models are written with the slice's late and early models of
+  the same corner bound to the four slice instances, and its early model
+  moves each clock-to-output arc by the earliest less the latest arrival
+  from its clock (``scripts/handoff_early.py``); its combinational arcs,
+  from ``scan_en`` to ``scan_out[7:0]`` through the scan port gating, have
+  one value.
 * The SRAM views exist only at the typical corner, so every arc through a
   macro is an estimate at SS and FF.
 * The I/O constraints take the mean clock arrival from the sign-off
   installation's ``sdc.tcl`` (``at_mean_arrival``). Outside it, replace
   those words with ``-clock clk`` or ``-clock clk_reg``.
 
-``make check_handoff`` reads each level's LEF and its three timing models
+``make check_handoff`` reads each level's LEF and its nine timing models
 beside the kit's technology LEF and SS libraries in OpenROAD, and fails
 unless every Liberty pin and its direction match a port of the netlist and
 a pin of the LEF. ``make handoff_fails`` flips ``reg_ack`` to an input in a
@@ -92,8 +110,8 @@ buffer input and no wire. The sign-off constraints drive ``clk`` from
 west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, delayed with pad buffers to the
 slices' mean register arrival. The figures below are flat timing of both
-levels on their extraction in func mode, in make signoff 6
-(runs/make_signoff_6.rst), except the slice pins' arrival, which is the
+levels on their extraction in func mode, in make signoff 7
+(runs/make_signoff_7.rst), except the slice pins' arrival, which is the
 top's final stage on its own extraction with the slices' views, in the
 same build.
 

@@ -71,6 +71,9 @@ make_signoff_6, A, flat     flat       +20.2     0          +2.6    --        --
 make_signoff_6, B, slice    sign-off   +37.6     0          +2.6    0         0     3,041
 make_signoff_6, B, top      sign-off   +21.5     0          +6.7    0         0     3,160
 make_signoff_6, B, flat     flat       +20.2     0          +2.6    --        --    --
+make_signoff_7, slice       sign-off   +37.6     0          +2.6    0         0     3,041
+make_signoff_7, top         sign-off   +21.5     0          +6.7    0         0     3,160
+make_signoff_7, flat        flat       +20.2     0          +2.6    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -135,6 +138,9 @@ the top's route stage at commit ab26251: the route stage after its
 repairs, the top's whole sign-off run (without ``--record``; hold at its
 worst corner) and flat timing. The B rows are the one-command build of
 ab26251 from an empty folder.
+The make_signoff_7 rows are the one-command build of 5e6acd5 from an
+empty folder on a new machine, with the slice's early and late views;
+they equal make_signoff_6's B rows.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.

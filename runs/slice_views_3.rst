@@ -94,3 +94,16 @@ The same comparison through ``make boundary_timing`` in a scratch copy of
 that build with commit 1a86a3f's flow (the views stage run again, its
 three one-corner views equal to the old ones byte for byte): SS 4.8 ps,
 FF 4.3 ps, PASS, and ``make boundary_fails`` failed as meant.
+
+Figures in make signoff 7
+-------------------------
+
+make signoff 7, the one-command build of commit 5e6acd5 from an empty
+build folder (runs/make_signoff_7.rst), built the same slice and top
+as make signoff 6 and ran ``make boundary_timing`` with the early and
+late views: setup at SS -3.9 to +4.8 ps (mean -2.0), hold at SS -2.5 to
++2.5 ps (+0.7), setup at FF -4.3 to +2.3 ps (-2.6), hold at FF -2.5 to
++3.3 ps (+1.9), over 704 pins: 4.8 ps at SS and 4.3 ps at FF, PASS
+against 10 ps, with ``make boundary_fails`` failing as meant. These are
+the figures of the right-hand column above, and the slice views' pending
+row is removed.
