@@ -24,6 +24,7 @@ export FLOW_HOME PDK_ROOT
 -include scripts/mbist_gate.mk
 -include scripts/handoff.mk
 -include scripts/clock_line.mk
+-include scripts/clock_stages.mk
 
 help:
 	@echo "make test      CI: function checks, unit test, slice through placement, early sign-off"

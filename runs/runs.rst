@@ -74,6 +74,7 @@ make_signoff_6, B, flat     flat       +20.2     0          +2.6    --        --
 make_signoff_7, slice       sign-off   +37.6     0          +2.6    0         0     3,041
 make_signoff_7, top         sign-off   +21.5     0          +6.7    0         0     3,160
 make_signoff_7, flat        flat       +20.2     0          +2.6    --        --    --
+clock_stages_1              flat       --        --         --      --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -141,6 +142,9 @@ ab26251 from an empty folder.
 The make_signoff_7 rows are the one-command build of 5e6acd5 from an
 empty folder on a new machine, with the slice's early and late views;
 they equal make_signoff_6's B rows.
+clock_stages_1 takes the launch clock paths of make signoff 7's flat
+timing apart stage by stage at SS in func, with the routed wire into each
+stage, and has no slack of its own.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
