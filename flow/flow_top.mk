@@ -204,23 +204,35 @@ TOP_CLOCK_WIRE_CAP = 0.103
 TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
-TOP_TRUNK_STEP_UM = 150
+TOP_TRUNK_STEP_UM = 200
 TOP_TRUNK_GAP_UM = 2.5
 TOP_TAP_BUFFER = BUFx8_ASAP7_75t_SL
+# the top's own registers: a tap for each region and gate, then the levels
+# that flow/clock_tree.tcl lays below it
+TOP_REGION_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
+TOP_CLOCK_GATE = ICGx2_ASAP7_75t_SL
+TOP_CLOCK_DRIVER_BUFFER = BUFx16f_ASAP7_75t_SL
+TOP_CLOCK_MIDDLE_BUFFER = BUFx12_ASAP7_75t_SL
+TOP_CLOCK_MIDDLE_LEAVES = 8
+TOP_CLOCK_MIDDLE_SPAN_UM = 50
+TOP_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
+TOP_CLOCK_LEAF_SINKS = 20
+TOP_CLOCK_LEAF_SPAN_UM = 40
+TOP_CLOCK_NAMES = TOP_REGION_TAP_BUFFER TOP_CLOCK_GATE TOP_CLOCK_DRIVER_BUFFER TOP_CLOCK_MIDDLE_BUFFER TOP_CLOCK_MIDDLE_LEAVES TOP_CLOCK_MIDDLE_SPAN_UM TOP_CLOCK_LEAF_BUFFER TOP_CLOCK_LEAF_SINKS TOP_CLOCK_LEAF_SPAN_UM
 TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 TOP_PAD_LIMIT = 40
 TOP_BALANCE_PS = 24
 # how much earlier than the slices' registers the top's own taps aim, ps
-# In flat timing of make signoff at commit 4f367fb the top's registers came
-# out 34.0 ps after the slices' mean at SS (628.8 against 594.8 ps), on a
-# tree balanced with no lead; the top's own spread (50.8 ps) then fits
-# inside the slices' (553.9 to 646.7 ps). A lead of 44 ps on route run 7
-# moved the top's mean by 47.2 ps (runs/top_clock_2.rst).
-TOP_REGISTER_LEAD_PS = 34
+# The tree builder's trees below the taps came out 34 to 44 ps later in
+# flat timing than at this stage (runs/top_clock_2.rst), which a lead of
+# 34 ps made up for. The trees laid by script reach the slices' mean with
+# no pad on the largest taps, so the taps aim at the mean itself.
+TOP_REGISTER_LEAD_PS = 0
 TOP_SRAM_EARLY_MIN_PS = 40
 TOP_SRAM_EARLY_MAX_PS = 60
 TOP_SRAM_TRIES = 4
 TOP_SRAM_REACH_UM = 100
+TOP_SRAM_TAP_BUFFER = BUFx4_ASAP7_75t_SL
 TOP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Margins over the first whole run's misses on the extracted wires: setup
 # -42 ps into the slices' broadcast inputs and hold -9 ps at FF.
@@ -273,7 +285,7 @@ top_back_env = $(top_env) \
 
 # 7 clock trunk and tree, SRAM clocks on the register tree, repair at both corners
 $(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/5_place.odb FORCE
-	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/top_cts.tcl,'$(TOP_CTS_BUFFERS)' $(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_MIN_LAYER) $(TOP_CLOCK_WIRE_RES) $(TOP_CLOCK_WIRE_CAP) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_GAP_UM) $(TOP_TAP_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_LIMIT) $(TOP_BALANCE_PS) $(TOP_REGISTER_LEAD_PS) $(TOP_SRAM_EARLY_MIN_PS) $(TOP_SRAM_EARLY_MAX_PS) $(TOP_SRAM_TRIES) $(TOP_SRAM_REACH_UM) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
+	$(call input_stamp,$< $(TOP_BACK_STAMP) flow/clock_tree.tcl flow/top_cts.tcl,$(foreach name,$(TOP_CLOCK_NAMES),$($(name))) '$(TOP_CTS_BUFFERS)' $(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_MIN_LAYER) $(TOP_CLOCK_WIRE_RES) $(TOP_CLOCK_WIRE_CAP) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_STEP_UM) $(TOP_TRUNK_GAP_UM) $(TOP_TAP_BUFFER) $(TOP_PAD_BUFFER) $(TOP_PAD_LIMIT) $(TOP_BALANCE_PS) $(TOP_REGISTER_LEAD_PS) $(TOP_SRAM_EARLY_MIN_PS) $(TOP_SRAM_EARLY_MAX_PS) $(TOP_SRAM_TRIES) $(TOP_SRAM_REACH_UM) $(TOP_SRAM_TAP_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 	$(top_back_env) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
@@ -281,7 +293,7 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 	  TOP_TAP_BUFFER=$(TOP_TAP_BUFFER) TOP_PAD_BUFFER=$(TOP_PAD_BUFFER) TOP_PAD_LIMIT=$(TOP_PAD_LIMIT) \
 	  TOP_BALANCE_PS=$(TOP_BALANCE_PS) TOP_REGISTER_LEAD_PS=$(TOP_REGISTER_LEAD_PS) TOP_SRAM_EARLY_MIN_PS=$(TOP_SRAM_EARLY_MIN_PS) \
 	  TOP_SRAM_EARLY_MAX_PS=$(TOP_SRAM_EARLY_MAX_PS) TOP_SRAM_TRIES=$(TOP_SRAM_TRIES) TOP_SRAM_REACH_UM=$(TOP_SRAM_REACH_UM) \
-	  TOP_SRAM_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) \
+	  TOP_SRAM_TAP_BUFFER=$(TOP_SRAM_TAP_BUFFER) TOP_SRAM_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) $(foreach name,$(TOP_CLOCK_NAMES),$(name)=$($(name))) \
 	  $(OPENROAD_TOP) -log $(TOP_DIR)/logs/7_cts.log flow/top_cts.tcl
 
 # 8 global route and repair, then decap and detailed route

@@ -28,14 +28,30 @@ SLICE_PLACE_DENSITY = 0.62
 SLICE_MODES = func mbist
 
 # clock tree
-SLICE_CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-SLICE_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
-SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40
-# Leaves of the sparse trees wider than this (half perimeter, um) are cut
-# into groups of at most the second figure, each with a buffer of its own
-SLICE_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
-SLICE_LEAF_SPAN_UM = 70
-SLICE_LEAF_GROUP_UM = 45
+# The tree is laid by script (flow/clock_tree.tcl): a root and spine
+# buffers at the clk pin, one spine wire to each region of clock gates,
+# a driver beside each gate with wide leaves, middle buffers on groups of
+# leaves, leaf buffers on clusters of registers, and pads on the early
+# branches. Clock wires are estimated with the kit's M6 figures across
+# and M5's up and down, kohm and fF per um.
+SLICE_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+SLICE_CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
+SLICE_CLOCK_SPINE_BRANCHES = 4
+SLICE_CLOCK_SPINE_SPAN_UM = 60
+SLICE_CLOCK_GATE = ICGx2_ASAP7_75t_SL
+SLICE_CLOCK_DRIVER_BUFFER = BUFx16f_ASAP7_75t_SL
+SLICE_CLOCK_MIDDLE_BUFFER = BUFx12_ASAP7_75t_SL
+SLICE_CLOCK_MIDDLE_LEAVES = 8
+SLICE_CLOCK_MIDDLE_SPAN_UM = 50
+SLICE_CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
+SLICE_CLOCK_LEAF_SINKS = 20
+SLICE_CLOCK_LEAF_SPAN_UM = 40
+SLICE_CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+SLICE_CLOCK_PAD_PS = 20
+SLICE_CLOCK_H_RES = 0.0118619
+SLICE_CLOCK_H_CAP = 0.176146
+SLICE_CLOCK_V_RES = 0.0193005
+SLICE_CLOCK_V_CAP = 0.171593
 SLICE_CLOCK_MIN_LAYER = M5
 SLICE_SRAM_EARLY_MIN_PS = 40
 SLICE_SRAM_EARLY_MAX_PS = 60

@@ -5,21 +5,24 @@ source flow/read_sdc.tcl
 source flow/check_supply.tcl
 source flow/slice_clock.tcl
 source flow/clock_gates.tcl
+source flow/clock_tree.tcl
 read_db $::env(DESIGN_DIR)/5_place.odb
 read_constraints $::env(SDC_FILES)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on their lowest layer
-# The platform puts them at 51 ohm/um, while the router keeps every clock
-# net that drives no register on the clock layers.
-set_wire_rc -clock -layer $::env(SLICE_CLOCK_MIN_LAYER)
+# Estimate clock wires on their layers
+# The router keeps every clock net that drives no register on M5 and M6,
+# so horizontal wires take the kit's M6 figures and vertical ones M5's.
+set_wire_rc -clock -h_resistance $::env(SLICE_CLOCK_H_RES) -h_capacitance $::env(SLICE_CLOCK_H_CAP) \
+  -v_resistance $::env(SLICE_CLOCK_V_RES) -v_capacitance $::env(SLICE_CLOCK_V_CAP)
 set_routing_layers -signal $::env(SLICE_SIGNAL_MIN_LAYER)-$::env(SLICE_MAX_LAYER) \
   -clock $::env(SLICE_CLOCK_MIN_LAYER)-$::env(SLICE_MAX_LAYER)
 
-# Take the SRAM clock pins off the tree. The tree builder would give the
-# macros a tree of their own, balanced against nothing.
+# Take the SRAM clock pins off the clock net until the register tree is
+# built. They are hung on it early, further below.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -30,32 +33,81 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
-# Move each clock gate to the middle of its registers and fix it there
-# The tree builder would move an unfixed gate too, but it also copies any
-# gate whose registers lie a long wire apart, and a copy's output net may
-# be left without a tree. The gates are legalized with the tree.
+# Move each clock gate to the middle of its registers
+# Each gate's tree is built from there, and the gates are legalized with
+# the tree.
 set held [centre_gates $block]
-puts "cts: [llength $held] clock gates moved to their registers and held"
+puts "cts: [llength $held] clock gates moved to their registers"
 
-# build the register tree
-clock_tree_synthesis -buf_list $::env(SLICE_CTS_BUFFERS) -root_buf $::env(SLICE_CTS_ROOT_BUFFER) \
-  -sink_clustering_enable {*}$::env(SLICE_CTS_ARGS) -repair_clock_nets
+# Build each gate's tree: leaf buffers on clusters of its registers, and
+# middle buffers and a driver where the leaves spread wide. The gates take
+# a faster cell, since each drives one net of buffers only.
+set gate_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_GATE)]
+set port_net [$block findNet clk]
+set branches {}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-  if {[string match clone_* [$inst getName]]} {
-    error "cts: the tree builder copied a clock driver as [$inst getName]"
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  $inst swapMaster $gate_master
+  set net [[$inst findITerm GCLK] getNet]
+  set name clk_[regsub -all {[^A-Za-z0-9]} [$inst getName] ""]
+  lassign [pin_xy [$inst findITerm GCLK]] x y
+  foreach sink [build_subtree $name [register_sinks $net] $x $y \
+      $::env(SLICE_CLOCK_LEAF_BUFFER) $::env(SLICE_CLOCK_LEAF_SINKS) $::env(SLICE_CLOCK_LEAF_SPAN_UM) \
+      $::env(SLICE_CLOCK_MIDDLE_BUFFER) $::env(SLICE_CLOCK_MIDDLE_LEAVES) $::env(SLICE_CLOCK_MIDDLE_SPAN_UM) \
+      $::env(SLICE_CLOCK_DRIVER_BUFFER)] {
+    [lindex $sink 0] connect $net
+  }
+  lappend branches [list [$inst findITerm CLK] {*}[pin_xy [$inst findITerm CLK]]]
 }
 
-# Split the wide leaves of the sparse trees, where the tree builder does
-# not cluster (split_leaves in flow/clock_gates.tcl)
-foreach row [split_leaves $block $::env(SLICE_LEAF_BUFFER) $::env(SLICE_LEAF_SPAN_UM) $::env(SLICE_LEAF_GROUP_UM)] {
-  lassign $row name count span groups worst
-  puts "cts: leaf $name, $count sinks over $span um, cut into $groups groups of at most $worst um"
+# build the ungated registers' tree
+set branches [concat $branches [build_subtree clk_free [register_sinks $port_net] "" "" \
+  $::env(SLICE_CLOCK_LEAF_BUFFER) $::env(SLICE_CLOCK_LEAF_SINKS) $::env(SLICE_CLOCK_LEAF_SPAN_UM) \
+  $::env(SLICE_CLOCK_MIDDLE_BUFFER) $::env(SLICE_CLOCK_MIDDLE_LEAVES) $::env(SLICE_CLOCK_MIDDLE_SPAN_UM) \
+  $::env(SLICE_CLOCK_DRIVER_BUFFER)]]
+puts "cts: [llength $held] gate trees and [llength $branches] branches"
+
+# Lay the spine: a root buffer at the clk pin, and beside it one spine
+# buffer for each region of branches, which drives its own wire to them.
+# A single net from the pin to every region put 70 ps of wire delay on the
+# far regions.
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMin] / double($dbu) - 1.0}]
+set spines {}
+set index 0
+foreach group [split_groups $branches $::env(SLICE_CLOCK_SPINE_BRANCHES) $::env(SLICE_CLOCK_SPINE_SPAN_UM)] {
+  lassign [group_centre $group] x y
+  set buffer [place_clock_buffer $::env(SLICE_CLOCK_SPINE_BUFFER) clk_spine_$index $pin_x [expr {$pin_y - 1.0}] $group]
+  lappend spines [list [$buffer findITerm A] $pin_x $pin_y]
+  puts [format "cts: spine %d to %.1f %.1f um, %d branches" $index $x $y [llength $group]]
+  incr index
 }
+set root [place_clock_buffer $::env(SLICE_CLOCK_ROOT_BUFFER) clk_root $pin_x $pin_y $spines]
+[$root findITerm A] connect $port_net
+detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion "cts: unpadded tree"
+
+# Pad the early branches to the latest one, in two passes at the same
+# target since a pad's delay depends on its wire
+estimate_parasitics -placement
+set target 0.0
+foreach branch $branches {
+  set target [expr {max($target, [latest_below [lindex $branch 0]])}]
+}
+set ::clock_pad_count 0
+foreach pad_ps [list $::env(SLICE_CLOCK_PAD_PS) [expr {$::env(SLICE_CLOCK_PAD_PS) * 3 / 4}]] {
+  set count [pad_branches $branches $::env(SLICE_CLOCK_PAD_BUFFER) $pad_ps $target clk_pad]
+  detailed_placement
+  puts "cts: $count pads of about $pad_ps ps to [format %.1f $target] ps"
+}
 estimate_parasitics -placement
 report_insertion "cts: tree"
 

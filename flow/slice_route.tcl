@@ -67,7 +67,10 @@ puts $after
 
 # Repair hold once more on the new routes
 # The moved cells and their new routes can undo part of the first round.
-if {[sta::worst_slack_cmd min] < 0} {
+# A round ending under half the margin gets another, since detailed
+# routing took 4 ps more of it: with the clock tree laid by script the
+# first round ended at +4.8 ps and sign-off found +0.8 ps at FF.
+if {[sta::worst_slack_cmd min] < $::env(SLICE_HOLD_MARGIN_PS) * 0.5e-12} {
   repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
   global_route -start_incremental
   detailed_placement

@@ -5,6 +5,7 @@ source flow/read_sdc.tcl
 source flow/top_common.tcl
 source flow/top_clock.tcl
 source flow/clock_gates.tcl
+source flow/clock_tree.tcl
 read_db $::env(DESIGN_DIR)/5_place.odb
 read_constraints $::env(SDC_FILES)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -93,7 +94,8 @@ proc split_tree {input x y spans name} {
 # slices and runs east to the centre of the slice row. Two balanced trees
 # branch there: one to the four slice clk pins, and one for the top's own
 # registers, which starts with a shared delay line and ends in one leaf a
-# region of the strip.
+# region of the strip. The slices' tree is balanced by its shape, so the
+# four pins stay together at every corner.
 set port_net [$block findNet clk]
 set step [expr {int($::env(TOP_TRUNK_STEP_UM) * $dbu)}]
 set core [$block getCoreArea]
@@ -135,32 +137,41 @@ set delay_buffer [add_buffer clk_top_delay_buffer $::env(TOP_TRUNK_BUFFER) $cent
 set top_leaves [split_tree $delay_net $centre $top_y $top_spans clk_top]
 puts "cts: trunk of [llength $trunk_nets] $::env(TOP_TRUNK_BUFFER), at most [expr {$step / $dbu}] um apart"
 
-# Tap each slice at its leaf
+# Make each slice's leaf buffer its tap
+# A tap of its own beside the leaf buffer put two buffers in series with
+# no wire between them, 21 ps at SS (runs/clock_stages_1.rst).
 set taps {}
 set tap_x {}
+set tap_master [$db findMaster $::env(TOP_TAP_BUFFER)]
 foreach inst $slices leaf $slice_leaves {
   lassign $leaf x net
   set name [$inst getName]
-  set output [clock_net clk_$name]
-  dict set taps $name [add_buffer clk_tap_$name $::env(TOP_TAP_BUFFER) $x $trunk_y $net $output]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  $tap swapMaster $tap_master
+  dict set taps $name $tap
   dict set tap_x $name $x
-  [$inst findITerm clk] connect $output
+  [$inst findITerm clk] connect $net
 }
 
 # Move each clock gate to the middle of its registers
-# The tree builder would move an unfixed gate too, but it also copies any
-# gate or buffer whose sinks lie a long wire apart, and leaves the copy's
-# output net without a tree unless that net was named. The gates are fixed
-# until the tree is built.
+# Each gate's tree is built from there, and the gates are legalized with
+# the tree.
 set held [centre_gates $block]
 set gates [llength $held]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Tap the top's sinks at the nearest leaf
 # The flip-flops of a region share a tap, and each clock gate gets a tap
-# of its own, because its registers sit one gate and one subtree of their
-# own size later than their neighbours. The taps stand at the leaf: with
-# each tap beside its gate, the leaf net reached 27 taps across the strip,
-# and its extracted wire put the far gates up to 95 ps late (route run 6).
+# of its own, because its registers sit one gate later than their
+# neighbours. The taps stand at the leaf: with each tap beside its gate,
+# the leaf net reached 27 taps across the strip, and its extracted wire put
+# the far gates up to 95 ps late (route run 6).
 set groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -178,32 +189,48 @@ foreach iterm $sinks {
     dict lappend groups "flops_$nearest" $iterm
   }
 }
-set tree_nets {}
 dict for {name members} $groups {
   lassign [lindex $top_leaves [lindex [split $name _] 1]] x net
   set output [clock_net clk_$name]
-  dict set taps $name [add_buffer clk_tap_$name $::env(TOP_TAP_BUFFER) $x $top_y $net $output]
+  dict set taps $name [add_buffer clk_tap_$name $::env(TOP_REGION_TAP_BUFFER) $x $top_y $net $output]
   dict set tap_x $name $x
   foreach iterm $members {
     $iterm connect $output
   }
-  lappend tree_nets [$output getName]
   puts "cts: tap $name at x [format %.1f [expr {double($x) / $dbu}]] um, [llength $members] sinks"
 }
 
-# Build a tree below each top tap, each gate and the register port clock
-# Naming the nets keeps the tree builder off the trunk.
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
-    }
+# Build the levels below each flip-flop tap and each gate: leaf buffers on
+# clusters of registers, and middle buffers and a driver where the leaves
+# spread wide (flow/clock_tree.tcl). The gates take a faster cell, since
+# each drives one net of buffers only.
+proc build_levels {name net x y} {
+  set sinks [build_subtree $name [register_sinks $net] $x $y \
+    $::env(TOP_CLOCK_LEAF_BUFFER) $::env(TOP_CLOCK_LEAF_SINKS) $::env(TOP_CLOCK_LEAF_SPAN_UM) \
+    $::env(TOP_CLOCK_MIDDLE_BUFFER) $::env(TOP_CLOCK_MIDDLE_LEAVES) $::env(TOP_CLOCK_MIDDLE_SPAN_UM) \
+    $::env(TOP_CLOCK_DRIVER_BUFFER)]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
   }
 }
-lappend tree_nets clk_reg
+dict for {name tap} $taps {
+  if {[string match flops_* $name]} {
+    lassign [pin_xy [$tap findITerm Y]] x y
+    build_levels clk_$name [[$tap findITerm Y] getNet] $x $y
+  }
+}
+set gate_master [$db findMaster $::env(TOP_CLOCK_GATE)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    $inst swapMaster $gate_master
+    lassign [pin_xy [$inst findITerm GCLK]] x y
+    build_levels clk_[regsub -all {[^A-Za-z0-9]} [$inst getName] ""] [[$inst findITerm GCLK] getNet] $x $y
+  }
+}
 
-# Fix the trunk and taps while the tree is built
+# Build the register port clock's tree, with the trunk and taps fixed
+# Naming the net keeps the tree builder off the trunk.
+set held {}
 foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
@@ -212,10 +239,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates moved to their registers, [llength $held] drivers held"
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -clk_nets $tree_nets
+  -sink_clustering_enable -clk_nets clk_reg
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+detailed_placement
 
 # Stop on any copied clock gate
 foreach inst [$block getInsts] {
@@ -364,6 +392,9 @@ set shared [expr {int(round(($target - $lead - $top_mean) / $pad_delay)) - 1}]
 for {set count 0} {$count < min($shared, $::env(TOP_PAD_LIMIT))} {incr count} {
   add_pad top $delay_buffer $::env(TOP_TRUNK_BUFFER)
 }
+if {$shared < 0} {
+  remove_pad $delay_buffer
+}
 puts [format "cts: top tree delayed by %d pads of %.1f ps towards %.1f ps" [pad_count top] $pad_delay $target]
 
 # Trim each tap against the same target
@@ -451,22 +482,28 @@ proc window_cost {early_by_corner low high} {
   return $cost
 }
 
-# Move a buffer's input onto a tree net
+# Move an SRAM's tap buffer onto a tree net, next to the net's driver
 proc feed {buffer net} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+    }
+  }
 }
 
 # Hang each SRAM on the register tree, 40 to 60 ps early
-# The macros' inputs need 50 ps of hold at every corner and the read path
-# has room, so each SRAM gets a clock buffer of its own on the ungated tree
-# net that puts it in the window at both corners. The buffer stands at the
-# SRAM's clock pin rather than at the tree, which leaves more lead at the
-# fast corner. The nets predicted best are each tried and measured.
+# The macros' inputs need 50 ps of hold at every corner, so each SRAM gets
+# a tap buffer on the ungated tree net that puts it in the window at both
+# corners, and a clock buffer at its pin. The nets predicted best are each
+# tried and measured.
 set low $::env(TOP_SRAM_EARLY_MIN_PS)
 set high $::env(TOP_SRAM_EARLY_MAX_PS)
 # Candidates are the pad chains ahead of the flip-flop taps, which step
-# the arrival by one pad at a time, and the ungated nets below them. Only
+# the arrival by one pad at a time, the three last lines of the top's tree
+# ahead of them, and the ungated nets below the taps. Only
 # taps within reach of the SRAM are tried, since a long wire from a far
 # tap costs more than the pads save.
 proc sram_candidates {taps tap_x sram_x reach} {
@@ -489,6 +526,19 @@ proc sram_candidates {taps tap_x sram_x reach} {
       lappend candidates [list $net $driver]
       set net [[[$driver getInst] findITerm A] getNet]
     }
+
+    # The leaf of the top's tree and the line ahead of it reach back
+    # further, where a tap has few pads or none.
+    for {set level 0} {$level < 3 && $driver ne "" && [string match clk_top* [[$driver getInst] getName]]} {incr level} {
+      lappend candidates [list $net $driver]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+    }
     set output [$tap findITerm Y]
     lappend candidates [list [$output getNet] $output]
     set candidates [concat $candidates [ungated_tree_nets [$output getNet]]]
@@ -500,13 +550,18 @@ set index 0
 set sram_buffers {}
 foreach inst $srams {
   set output [clock_net sram_clk_$index]
+  set feed_net [clock_net sram_clkfeed_$index]
   set pin_box [[$inst findITerm clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set candidates [sram_candidates $taps $tap_x $x $reach]
-  set buffer [add_buffer sram_clkbuf_$index $::env(TOP_SRAM_CLOCK_BUFFER) $x $y [lindex $candidates 0 0] $output]
+
+  # A small tap buffer beside the tree buffer drives the long wire to the
+  # SRAM's clock buffer, so that the wire does not load the tree net.
+  set tap [add_buffer sram_clktap_$index $::env(TOP_SRAM_TAP_BUFFER) $x $y [lindex $candidates 0 0] $feed_net]
+  add_buffer sram_clkbuf_$index $::env(TOP_SRAM_CLOCK_BUFFER) $x $y $feed_net $output
   [$inst findITerm clk] connect $output
-  lappend sram_buffers $buffer
+  lappend sram_buffers $tap
   incr index
 }
 foreach buffer $sram_buffers inst $srams {
@@ -551,7 +606,7 @@ foreach buffer $sram_buffers inst $srams {
 }
 
 # Trim the taps again
-# The SRAM clock buffers load the pad chains they hang on.
+# The SRAM tap buffers load the nets they hang on.
 set means [trim_taps $taps $slices $target $tolerance $lead]
 set pads [pad_count top]
 dict for {name mean} $means {
