@@ -662,39 +662,75 @@ Clocking
 --------
 
 The clock enters at the south-west corner, where a trunk buffer takes it
-at the pin. The trunk rises through the west margin into the north strip
-and runs east on M6 as a balanced tree of ``BUFx16f_ASAP7_75t_SL`` buffers
-at most 150 um apart, with one tap at the middle of each slice's north
-edge. The top's registers hang on a second balanced tree from the middle
-of the strip, with a tap for each region's flip-flops and one beside each
+at the pin. The trunk rises through the west margin into the north strip,
+runs east on M6 to the centre of the slice row and splits there into a
+balanced tree of ``BUFx16f_ASAP7_75t_SL`` buffers at most 200 um apart.
+Its four leaves are the slices' taps (``BUFx8_ASAP7_75t_SL``) at the
+middle of each slice's north edge, so the four clock pins stay together
+at every corner. The top's registers hang on a second balanced tree from
+the centre, with a tap for each region's flip-flops and one for each
 clock gate, and pad buffers delay each tap to the slices' mean register
 arrival. Clock nets that drive no register route on M5 to M7 with double
-spacing. The slice's tree uses SLVT buffers in clusters of at most 20
-sinks within 40 um, and each clock gate is moved to the middle of its
-registers before the tree is built. The tree builder clusters only trees
-of more than 200 sinks, so after it every leaf whose driver and registers
-span more than 70 um gets a buffer at the centre of each group of its
-registers within 45 um, and the long wire then drives no register and
-routes on the clock layers. Flip-flops are LVT.
+spacing at the top and on M5 and M6 in the slice.
 
-The insertion budget at SS follows from the routed and extracted buffer
-line of run clock_line_1, 26 ps per 100 um on M6, over the 850 um from the
-pin to the farthest slice pin.
+Below each tap the tree is laid by script, not by the tree builder. Each
+clock gate is an ``ICGx2_ASAP7_75t_SL`` moved to the middle of its
+registers. Leaf buffers (``BUFx8_ASAP7_75t_SL``) take clusters of at most
+20 registers within 40 um. A gate drives its leaf buffers directly when
+there are at most eight of them within 50 um, and otherwise drives one
+driver buffer beside it, which drives middle buffers on groups of leaves.
+In the slice, a root buffer drives spine buffers beside it, and each
+spine buffer has a wire of its own to the gates and the ungated subtrees
+of one region (at most four within 60 um). A single net from the pin to
+every region put 70 ps of wire delay on the far ones. The clk pin lies
+over bank 3, so the root and spine buffers are legalized into the north
+end of the channel between banks 2 and 3, about 9 um west of the pin.
+Pads then hold every early branch back to the latest one. Flip-flops are
+LVT.
+
+=============================== ==============================================
+sink in the slice               cells from the slice's clk pin
+=============================== ==============================================
+gated register                  root, spine, pads, gate, driver and middle
+                                where the leaves spread wide, leaf
+ungated register                root, spine, pads, middle where there are
+                                more than eight leaves, leaf
+SRAM clock pin                  root, spine or pad, SRAM tap, SRAM buffer
+=============================== ==============================================
+
+The budget at SS is derived from the routed lines of run clock_line_1
+and the stage tables of run clock_stages_1. The path to the farthest
+slice pin is 115 um up the margin, 390 um east to the centre and 197 and
+98 um of split lines, about 800 um. At a 200 um spacing clock_line_1
+gives 25.9 ps per 100 um, or 27.1 ps with the late derate, which is
+217 ps. The port's driver adds 9 ps, the two branch points about 10 ps
+each as in clock_stages_1, and the tap 20 ps into the slice's root, which
+now stands at the pin. That is 266 ps, and the clock tree stage's
+estimate on the top's placement gave 276 ps, so the trunk is budgeted
+280 ps. The slice's longest path has six cells (root, spine, gate,
+driver, middle, leaf) at 25 to 35 ps each with their wires, and pads
+bring every other branch within 40 ps of it.
 
 =========================================== ================================
 budget at SS                                ps
 =========================================== ================================
 port to each slice's clock pin              280
-slice clock pin to its registers            290, spread at most 50
-top registers' mean against the slices'     within 25
+slice clock pin to its registers            230, spread at most 40
+top registers                               inside the slices' range,
+                                            spread at most 40
+parts summed                                510, against 570
 extraction and OCV allowance                25
 insertion delay, both levels                at most 595
-skew across both levels                     at most 100
+skew across both levels                     at most 85, against 100
 =========================================== ================================
 
-The SRAM clock pins are taken off the macro tree and placed on the
-register tree 40 to 60 ps early, because the macros' inputs need 50 ps of
-hold at every corner and the read path has room for the difference.
+The SRAM clock pins are taken off the register tree and hung on it
+again 40 to 60 ps ahead of the mean register arrival at FF, and at most
+90 ps ahead at SS, because the macros' inputs need 50 ps of hold at every
+corner. The lead costs the macros' input paths setup time, which the
+address and write data paths can afford, and gives the read path the
+same time more. The skew above is taken over the register clock pins,
+without the SRAM clock pins.
 
 Port budgets
 ------------
