@@ -180,3 +180,83 @@ checks after the review, and are fixed.
      - Wrappers are kept apart until mapping and each test multiplexer is
        one AO22 cell.
      - ``make check_test_mux`` on the synthesized and final netlists
+
+Review of the clocking change
+-----------------------------
+
+The clocking plan with the trees laid by script and the trunk's new
+spacing was reviewed before it was built, from the requirements and the
+specification alone. Rows C1 to C7 list what that review showed. The
+measured figures come from the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Worked stage by stage, the trunk has five buffers and a tap to the
+       farthest slice pin (about 302 ps) and the slice's gated path six
+       cells (267 to 313 ps), so the parts come to 541 to 589 ps, not
+       500.
+     - high
+     - The budget names the six cells and holds the trunk at 280 ps,
+       above the clock tree stage's 276 ps. The built slice measures
+       180.8 to 220.5 ps on its own extraction, inside its 230 ps.
+     - ``runs/slice_cts_4.rst``, ``runs/top_clock_3.rst``, flat timing
+       in make signoff 8
+   * - C2
+     - A gate that drives eight leaves directly over 150 um of net has a
+       209 ps slew at SS, and over 245 um it breaks the kit's 320 ps limit.
+     - medium
+     - None in the plan. The rule keeps the eight leaves inside a box of
+       50 um half perimeter, whose net stays near 100 um. The sign-off
+       command's electrical check passed on the built slice.
+     - sign-off electrical, encap_slice, in slice_cts_4 and make
+       signoff 8
+   * - C3
+     - The top's and a slice's registers share no clock path after the
+       row's centre, so at FF with 5% OCV the broadcast bus, MBIST and
+       count event paths miss hold by 18 to 31 ps if nothing is added.
+     - high
+     - No change to the clock structure. The top's hold repair reads the
+       slices' early and late views at FF and buffers these paths, as it
+       did on the tree builder's trees.
+     - flat timing at FF in every mode, and the top's sign-off corners,
+       in make signoff 8
+   * - C4
+     - Scan shift hold on the chain links from slice to slice misses by
+       5 to 14 ps for the same reason, at any shift period.
+     - medium
+     - No change. The top repairs shift-mode hold with a 40 ps margin at
+       global route, and the slices' scan ports keep their budgets.
+     - flat timing in shift at FF, and ``make checks`` scan shift, in
+       make signoff 8
+   * - C5
+     - The SRAM lead was stated without a corner. Set at SS, 40 to 60 ps
+       shrink to 13 to 26 ps at FF, where the macros' 50 ps input hold
+       binds. The reason given (room on the read path) was backwards.
+     - medium
+     - The specification sets the window at FF (40 to 60 ps) with at most
+       90 ps at SS, as the flow does, and names the input setup paths as
+       the ones that pay. The routed slice leads by 45.0 to 55.2 ps at FF.
+     - ``runs/slice_cts_4.rst``, sign-off slack on the macro inputs
+   * - C6
+     - Taken over every clock sink, the SRAM pins' lead adds to the
+       registers' spread and the skew across both levels can pass 100 ps.
+     - low
+     - The skew is taken over the register clock pins. The SRAM pins
+       have their own window, and the specification says so.
+     - flat timing's skew over the flip-flops, make signoff 8
+   * - C7
+     - The slice's clk pin at the middle of its north edge lies over
+       bank 3, where no row can hold the root and spine buffers.
+     - low
+     - The buffers are legalized into the north end of the channel
+       between banks 2 and 3, about 9 um west of the pin, and the
+       specification says so.
+     - ``runs/slice_cts_4.rst``

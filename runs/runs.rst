@@ -75,6 +75,9 @@ make_signoff_7, slice       sign-off   +37.6     0          +2.6    0         0 
 make_signoff_7, top         sign-off   +21.5     0          +6.7    0         0     3,160
 make_signoff_7, flat        flat       +20.2     0          +2.6    --        --    --
 clock_stages_1              flat       --        --         --      --        --    --
+slice_cts_4, clock          clock      +27.8     0          +8.9    --        --    --
+slice_cts_4, sign-off       sign-off   +28.2     0          +0.8    0         0     2,987
+top_clock_3, trial 2        clock      +15.3     0          +7.3    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -142,6 +145,11 @@ ab26251 from an empty folder.
 The make_signoff_7 rows are the one-command build of 5e6acd5 from an
 empty folder on a new machine, with the slice's early and late views;
 they equal make_signoff_6's B rows.
+slice_cts_4 is the slice with the clock tree laid by script, from make
+signoff 7's placed slice, at its clock stage and in a whole sign-off run
+without ``--record``. top_clock_3's trial 2 is the top's clock stage on
+make signoff 7's placed top with the trunk's new spacing, after repair on
+placement parasitics; its other trials were stopped before repair.
 clock_stages_1 takes the launch clock paths of make signoff 7's flat
 timing apart stage by stage at SS in func, with the routed wire into each
 stage, and has no slack of its own.

@@ -416,6 +416,12 @@ def stage_class(instance, cell, gated, seen_gate):
     local = re.sub(r"^u_slice\d+/", "", instance)
     patterns = [
         (r"clk_pin_buffer$", "pin buffer"),
+        (r"clk_root$", "root"),
+        (r"clk_spine_\d+$", "spine"),
+        (r"clk_pad_\d+$", "branch pad"),
+        (r"clk_\w+_driver$", "driver"),
+        (r"clk_\w+_middle_\d+$", "middle"),
+        (r"clk_\w+_leaf_\d+$", "leaf"),
         (r"clk_rise_buffer_\d+$", "trunk rise"),
         (r"clk_run_buffer_\d+$", "trunk run"),
         (r"clk_slices\w*_buffer_\d+$", "slice split"),
