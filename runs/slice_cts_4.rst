@@ -94,4 +94,7 @@ apart at FF. The routing stage's hold repair ended its first round at
 slack was above zero. The routing stage now runs the second round when
 the first ends below half the margin (``flow/slice_route.tcl``). A run of
 that stage on the same clock tree database at ``THREADS=4`` ended the
-second round at +10.0 ps.
+second round at +10.0 ps, and the final stage then gave setup +28.7 ps
+and hold +2.3 ps. The slice of make signoff 8, at ``THREADS=10``, gave
+the same lines. Setup stays 8.9 ps and hold 0.3 ps below make signoff 7,
+and neither is repaired further here.
