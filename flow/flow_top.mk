@@ -223,11 +223,12 @@ TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 TOP_PAD_LIMIT = 40
 TOP_BALANCE_PS = 24
 # how much earlier than the slices' registers the top's own taps aim, ps
-# The tree builder's trees below the taps came out 34 to 44 ps later in
-# flat timing than at this stage (runs/top_clock_2.rst), which a lead of
-# 34 ps made up for. The trees laid by script reach the slices' mean with
-# no pad on the largest taps, so the taps aim at the mean itself.
-TOP_REGISTER_LEAD_PS = 0
+# The top's trees come out later on their extracted wires than at this
+# stage. With no lead, the top's final stage of make signoff 8 put the
+# top's registers 35.2 ps after the slices' mean at SS (566.9 against
+# 531.7 ps), and the tree builder's trees of make signoff 7 had come out
+# 34.0 to 44 ps after it (runs/top_clock_2.rst).
+TOP_REGISTER_LEAD_PS = 34
 TOP_SRAM_EARLY_MIN_PS = 40
 TOP_SRAM_EARLY_MAX_PS = 60
 TOP_SRAM_TRIES = 4
