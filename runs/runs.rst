@@ -78,6 +78,11 @@ clock_stages_1              flat       --        --         --      --        --
 slice_cts_4, clock          clock      +27.8     0          +8.9    --        --    --
 slice_cts_4, sign-off       sign-off   +28.2     0          +0.8    0         0     2,987
 top_clock_3, trial 2        clock      +15.3     0          +7.3    --        --    --
+make_signoff_8, slice       sign-off   +28.7     0          +2.3    0         0     2,988
+make_signoff_8, top         sign-off   +36.9     0          +11.0   0         0     3,030
+make_signoff_8, flat        flat       +28.7     0          +2.3    --        --    --
+top_route_8, top            final      +36.6     0          +3.4    0         --    --
+top_route_8, flat           flat       +28.7     0          +2.3    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -145,6 +150,10 @@ ab26251 from an empty folder.
 The make_signoff_7 rows are the one-command build of 5e6acd5 from an
 empty folder on a new machine, with the slice's early and late views;
 they equal make_signoff_6's B rows.
+The make_signoff_8 rows are the one-command build of 140d1fe from an empty
+folder, the first with the trees laid by script. top_route_8 rebuilt the
+top from its clock tree stage at f884e84 on make signoff 8's slice; its
+top row is the top's final stage on its own extraction.
 slice_cts_4 is the slice with the clock tree laid by script, from make
 signoff 7's placed slice, at its clock stage and in a whole sign-off run
 without ``--record``. top_clock_3's trial 2 is the top's clock stage on
