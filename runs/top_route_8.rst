@@ -57,6 +57,13 @@ budgets nor release 1.1's hold figures are. The top's own registers span
 91.0 ps against the 40 ps of the plan, the slice pins spread by 20.7 ps
 where the routes to ``u_slice1`` came out longer, and the top's hold at
 its final stage fell to +3.4 ps, with one register swapped to RVT by the
-swap stage (``u_reg_block.drained``). The top's sign-off run on this
-folder is recorded below if it ended, and no hand-off views or release
-runs were made from it.
+swap stage (``u_reg_block.drained``). No hand-off views or release runs
+were made from this folder.
+
+The top's whole sign-off run on the folder (``signoff run
+signoff/encap_table.toml -j 8``, without ``--record``) passed 26 checks,
+with setup +36.6 ps and hold +3.4 ps, and left ``mutants`` open as in
+make signoff 8. It failed ``levels``, since the folder holds no sign-off
+run of the slice's own (that run lies in make signoff 8's folder), and
+``record``, whose recorded figures are make signoff 7's. Neither says
+anything about the top's layout, and a one-command build clears both.
