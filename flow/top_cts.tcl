@@ -397,9 +397,41 @@ if {$shared < 0} {
 }
 puts [format "cts: top tree delayed by %d pads of %.1f ps towards %.1f ps" [pad_count top] $pad_delay $target]
 
+# Feed a late tap from the line ahead of its leaf buffer
+# A tap with no pad left to take out is moved from the net of its leaf
+# buffer to that buffer's input net, one line buffer earlier. The input
+# net ends at the leaf buffer, beside the tap, so the tap adds its pin and
+# no wire to it. Returns 1 if the tap was moved.
+proc advance_tap {tap} {
+  set input [$tap findITerm A]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^clk_top[we]+_buffer_} [$driver getName]]} {
+    return 0
+  }
+  set net [[$driver findITerm A] getNet]
+  set left [[$driver findITerm Y] getNet]
+  $input disconnect
+  $input connect $net
+  puts "cts: tap [$tap getName] fed ahead of [$driver getName] from [$net getName]"
+
+  # A leaf buffer left without loads is taken out with its net.
+  if {[llength [$left getITerms]] == 1} {
+    puts "cts: [$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $left
+  }
+  return 1
+}
+
 # Trim each tap against the same target
 # A round adds as many pads as the lag surely needs, or takes one out
-# where a tap runs late, until every tap is within the tolerance.
+# where a tap runs late, until every tap is within the tolerance. A late
+# tap with no pad is fed one line buffer earlier.
 proc trim_taps {taps slices target tolerance lead} {
   for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
@@ -413,7 +445,12 @@ proc trim_taps {taps slices target tolerance lead} {
         }
         incr changed
       } elseif {-$off > $tolerance / 2.0} {
-        incr changed [remove_pad [dict get $taps $name]]
+        set tap [dict get $taps $name]
+        if {[remove_pad $tap]} {
+          incr changed
+        } elseif {![string match u_slice* $name]} {
+          incr changed [advance_tap $tap]
+        }
       }
     }
     if {!$changed} {
