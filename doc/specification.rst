@@ -670,7 +670,11 @@ middle of each slice's north edge, so the four clock pins stay together
 at every corner. The top's registers hang on a second balanced tree from
 the centre, with a tap for each region's flip-flops and one for each
 clock gate, and pad buffers delay each tap to the slices' mean register
-arrival. Clock nets that drive no register route on M5 to M7 with double
+arrival less a lead of 34 ps, since the top's trees come out later on
+routed wires than the clock stage estimates. A tap that is still late
+with no pad to take out is fed from the line ahead of its leaf buffer,
+one split buffer earlier, so that no tap sets the top's latest register
+by its depth alone. Clock nets that drive no register route on M5 to M7 with double
 spacing at the top and on M5 and M6 in the slice.
 
 Below each tap the tree is laid by script, not by the tree builder. Each
