@@ -79,9 +79,13 @@ SLICE_ECO_SETUP_MARGIN_PS = 20
 SLICE_ECO_HOLD_MARGIN_PS = 8
 
 # threshold voltage swaps on the routed database: the setup margin kept on
-# a path whose cell slows for hold, and the hold margin sought, ps
+# a path whose cell slows for hold, and the hold margin sought, ps. The
+# slice's worst hold paths are scan links from a register's QN straight to
+# the next SI with no cell between, so a launch register may be swapped
+# too: on make signoff 8's routed slice that took hold at FF from +2.3 to
+# +5.0 ps with setup unchanged (runs/slice_swap_2.rst).
 SLICE_SWAP_SETUP_MARGIN_PS = 15
-SLICE_SWAP_HOLD_MARGIN_PS = 3
+SLICE_SWAP_HOLD_MARGIN_PS = 5
 
 # final, from the routed database
 # The timing ECO (8_eco.odb) repairs on the extracted wires and then routes

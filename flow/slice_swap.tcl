@@ -4,7 +4,9 @@
 # and (flow/swap_procs.tcl)
 # - for each hold miss at the fast corner, swaps the cells of the data path
 #   nearest the endpoint to the next slower flavour (SL to L, L to R) while
-#   the path through them keeps its setup margin at the slow corner;
+#   the path through them keeps its setup margin at the slow corner, and
+#   last the launch register itself, since the worst hold paths are scan
+#   links with no cell between two registers;
 # - for each pin over its slew limit, swaps the net's driver to the next
 #   faster flavour (R to L, L to SL).
 # It stops with an error if a miss is left.
@@ -30,7 +32,7 @@ set setup_margin $::env(SLICE_SWAP_SETUP_MARGIN_PS)
 set hold_margin $::env(SLICE_SWAP_HOLD_MARGIN_PS)
 set before [slack_line "swap: extracted"]
 puts $before
-set swaps [swap_hold $setup_margin $hold_margin]
+set swaps [swap_hold $setup_margin $hold_margin 1]
 lappend swaps {*}[swap_slew]
 lassign [swap_report $reports/8_swap.txt $before $swaps] after left
 write_swap_list $::env(DESIGN_DIR)/8_swap_cells.txt
