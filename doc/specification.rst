@@ -690,7 +690,11 @@ every region put 70 ps of wire delay on the far ones. The clk pin lies
 over bank 3, so the root and spine buffers are legalized into the north
 end of the channel between banks 2 and 3, about 9 um west of the pin.
 Pads then hold every early branch back to the latest one. Flip-flops are
-LVT.
+LVT, except where a level's swap stage sets the launch register of a
+hold-critical path to RVT: the slice's worst hold paths at FF are scan
+links from one register's output straight to the next one's scan input,
+with no cell between them to slow. Each such swap is listed in the
+level's swap report (``reports/8_swap.txt``).
 
 =============================== ==============================================
 sink in the slice               cells from the slice's clk pin
