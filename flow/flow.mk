@@ -188,12 +188,12 @@ $(SLICE_DIR)/8_eco.odb: $(SLICE_DIR)/8_eco.stamp
 # 8s threshold voltage swaps on the routed database, no new routing, used
 # when SLICE_FINAL_SOURCE names it
 $(SLICE_DIR)/8_swap.stamp: $(SLICE_DIR)/8_route.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/swap_procs.tcl flow/slice_swap.tcl flow/swap_apply.tcl,$(SLICE_SWAP_SETUP_MARGIN_PS) $(SLICE_SWAP_HOLD_MARGIN_PS))
+	$(call input_stamp,$< $(SLICE_SDC) flow/slice_libs.tcl flow/read_sdc.tcl flow/swap_procs.tcl flow/slice_swap.tcl flow/swap_apply.tcl,$(SLICE_SWAP_SETUP_MARGIN_PS) $(SLICE_SWAP_HOLD_MARGIN_PS) $(SLICE_SWAP_SETUP_TARGET_PS))
 
 $(SLICE_DIR)/8_swap.odb: $(SLICE_DIR)/8_swap.stamp
 	@echo "slice: threshold voltage swaps"
 	@$(slice_back_env) SLICE_SWAP_SETUP_MARGIN_PS=$(SLICE_SWAP_SETUP_MARGIN_PS) \
-	  SLICE_SWAP_HOLD_MARGIN_PS=$(SLICE_SWAP_HOLD_MARGIN_PS) \
+	  SLICE_SWAP_HOLD_MARGIN_PS=$(SLICE_SWAP_HOLD_MARGIN_PS) SLICE_SWAP_SETUP_TARGET_PS=$(SLICE_SWAP_SETUP_TARGET_PS) \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_swap.log flow/slice_swap.tcl
 	@SWAP_SOURCE=$(SLICE_DIR)/8_route.odb SWAP_CELLS=$(SLICE_DIR)/8_swap_cells.txt SWAP_OUTPUT=$@ \
 	  $(OPENROAD) -log $(SLICE_DIR)/logs/8_swap_apply.log flow/swap_apply.tcl

@@ -86,6 +86,9 @@ SLICE_ECO_HOLD_MARGIN_PS = 8
 # +5.0 ps with setup unchanged (runs/slice_swap_2.rst).
 SLICE_SWAP_SETUP_MARGIN_PS = 15
 SLICE_SWAP_HOLD_MARGIN_PS = 5
+# setup sought by swapping data path cells to the next faster flavour
+# first, while each path through a swapped cell keeps the hold margin
+SLICE_SWAP_SETUP_TARGET_PS = 40
 
 # final, from the routed database
 # The timing ECO (8_eco.odb) repairs on the extracted wires and then routes

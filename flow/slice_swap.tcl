@@ -2,6 +2,9 @@
 #
 # The stage times the routed slice on its extracted wires at both corners
 # and (flow/swap_procs.tcl)
+# - for each path below the setup target at the slow corner, swaps each
+#   combinational cell of the data path to the next faster flavour while
+#   the paths through it keep the hold margin at the fast corner;
 # - for each hold miss at the fast corner, swaps the cells of the data path
 #   nearest the endpoint to the next slower flavour (SL to L, L to R) while
 #   the path through them keeps its setup margin at the slow corner, and
@@ -32,7 +35,8 @@ set setup_margin $::env(SLICE_SWAP_SETUP_MARGIN_PS)
 set hold_margin $::env(SLICE_SWAP_HOLD_MARGIN_PS)
 set before [slack_line "swap: extracted"]
 puts $before
-set swaps [swap_hold $setup_margin $hold_margin 1]
+set swaps [swap_setup $::env(SLICE_SWAP_SETUP_TARGET_PS) $hold_margin]
+lappend swaps {*}[swap_hold $setup_margin $hold_margin 1]
 lappend swaps {*}[swap_slew]
 lassign [swap_report $reports/8_swap.txt $before $swaps] after left
 write_swap_list $::env(DESIGN_DIR)/8_swap_cells.txt
