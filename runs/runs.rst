@@ -83,6 +83,14 @@ make_signoff_8, top         sign-off   +36.9     0          +11.0   0         0 
 make_signoff_8, flat        flat       +28.7     0          +2.3    --        --    --
 top_route_8, top            final      +36.6     0          +3.4    0         --    --
 top_route_8, flat           flat       +28.7     0          +2.3    --        --    --
+top_clock_4                 clock      -76.2     --         -39.3   --        --    --
+slice_swap_2                swap       +55.2     0          +5.0    --        --    --
+make_signoff_9, slice       sign-off   +28.7     0          +2.3    0         0     2,988
+make_signoff_9, top         sign-off   +36.6     0          +3.4    0         0     3,045
+make_signoff_9, flat        flat       +28.7     0          +2.3    --        --    --
+make_signoff_10, slice      sign-off   +54.3     0          +4.7    0         0     2,988
+make_signoff_10, top        sign-off   +28.3     0          +11.1   0         0     3,070
+make_signoff_10, flat       flat       +28.3     0          +5.0    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -162,6 +170,15 @@ placement parasitics; its other trials were stopped before repair.
 clock_stages_1 takes the launch clock paths of make signoff 7's flat
 timing apart stage by stage at SS in func, with the routed wire into each
 stage, and has no slack of its own.
+
+top_clock_4 is the top's clock stage with late taps fed from the line
+ahead of their leaf, on top_route_8's placed top, stopped in repair; its
+row gives the slack before repair on placement parasitics. slice_swap_2
+is the slice's swap stage with the setup target and launch register
+swaps on make signoff 8's routed slice, on the stage's own extraction
+(hold at FF). The make_signoff_9 rows are the one-command build of
+2ba96a8, which repeats top_route_8, and the make_signoff_10 rows the
+one-command build of c663fca, release 1.2 (hold at FF).
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
