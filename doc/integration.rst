@@ -64,8 +64,8 @@ changes. Note the following before you use the views.
   optimistic, at FF setup 13.6 ps, both at the corner that decides
   neither check (runs/slice_views_3.rst). With the early and late slice
   models, slack through every slice pin on a register path agrees with
-  flat timing within 4.8 ps at SS and 4.3 ps at FF (``make
-  boundary_timing`` in make signoff 7, runs/make_signoff_7.rst).
+  flat timing within 5.3 ps at SS and 3.5 ps at FF (``make
+  boundary_timing`` in make signoff 10, runs/make_signoff_10.rst).
 * The top's models are written with the slice's late and early models of
   the same corner bound to the four slice instances, and its early model
   moves each clock-to-output arc by the earliest less the latest arrival
@@ -108,21 +108,21 @@ A trunk buffer takes ``clk`` at its pin, so the chip's driver sees one
 buffer input and no wire. The sign-off constraints drive ``clk`` from
 ``BUFx2_ASAP7_75t_R``, as every other input. The trunk rises through the
 west margin and runs east in the north strip to one tap above each slice.
-The top's registers hang on a second tree, delayed with pad buffers to the
-slices' mean register arrival. The figures below are flat timing of both
-levels on their extraction in func mode, in make signoff 7
-(runs/make_signoff_7.rst), except the slice pins' arrival, which is the
-top's final stage on its own extraction with the slices' views, in the
-same build.
+The top's registers hang on a second tree, whose taps are balanced with
+pad buffers to come out within the slices' register arrivals. The
+figures below are flat timing of both levels on their extraction in func
+mode, in make signoff 10 (runs/make_signoff_10.rst), the build of release
+1.2, except the slice pins' arrival, which is the top's final stage on
+its own extraction with the slices' views, in the same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          331.3 to 333.3   240.5 to 242.1
-to the slices' registers           562.4 to 647.0   395.9 to 448.5
-to the top's registers             573.9 to 661.8   392.2 to 446.7
-insertion delay, both levels       661.8            448.5
-skew, both levels                  99.4             56.3
+to each slice's clock pin          320.8 to 333.6   245.4 to 257.9
+to the slices' registers           499.7 to 552.9   361.0 to 413.4
+to the top's registers             489.8 to 536.5   335.4 to 399.0
+insertion delay, both levels       552.9            413.4
+skew, both levels                  63.1             78.0
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks
