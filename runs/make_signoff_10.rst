@@ -139,3 +139,26 @@ which are now clocked earlier), the slice's static drop (0.53% on VDD and
 0.52% on VSS against 0.41% and 0.37%, within its 1% budget) and the
 slice views' difference from flat timing at SS (5.3 ps against 4.8 ps,
 within 10 ps). Every other figure is equal or better.
+
+Release runs
+------------
+
+On the same build folder, after the commit of the sign-off record:
+
+- ``signoff run signoff/encap_slice.toml --release -j 3 --out
+  build/signoff/release_slice``: SIGNOFF PASS, 28 checks passed.
+- ``signoff run signoff/encap_table.toml --release -j 6 --out
+  build/signoff/release_table``: SIGNOFF FAIL on ``mutants`` alone, 28
+  checks passed, ``record`` among them. A release run allows no open row,
+  and the mutant row is the command's undecided proof (25 of 30, mutant
+  29 the survivor, as in every run since it opened).
+- ``make handoff check_handoff handoff_fails THREADS=3``, with
+  ``build/handoff`` emptied first, at commit f2fd6dd: 32 files, 0 built
+  from a dirty work tree; both levels' Liberty, netlist and LEF pins
+  agree; the fail run failed as meant.
+- ``make maps maps_fails check_budgets top_route_image slice_route_image
+  THREADS=3``: the budget, scan and MBIST maps passed and each fail run
+  failed as meant; the scan map's buffer counts between chain flops
+  changed and were committed; the slice's picture came out the same as
+  make signoff 8's, byte for byte.
+- ``make clock_stages THREADS=1``: the stage tables above.
