@@ -30,8 +30,7 @@ module reg_port (
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_WAIT,
-    PORT_HOLD,
-    PORT_RELEASE
+    PORT_HOLD
   } port_state_t;
 
   typedef enum logic [1:0] {
@@ -44,13 +43,23 @@ module reg_port (
   core_state_t core_state;
   logic        reg_reset_n;
   logic        core_alive_n;
+  logic [1:0]  core_live;
   logic        core_up_seen;
   logic        core_down;
+  logic        req_write;
+  logic [13:0] req_word;
+  logic [31:0] req_wdata;
+  logic        attached;
+  logic        same;
+  logic        launch;
   logic        request;
   logic        request_seen;
+  logic        done;
+  logic        owed;
   logic        hold_write;
   logic [13:0] hold_word;
   logic [31:0] hold_wdata;
+  logic [31:0] result;
   logic        core_ack;
   logic        ack_seen;
   logic        armed;
@@ -64,8 +73,6 @@ module reg_port (
     .rst_n_out (reg_reset_n)
   );
 
-  // The core reset asserts here asynchronously, so a transfer that meets it
-  // is settled on this side before the core can answer it.
   reset_sync u_core_reset_sync (
     .clk       (clk_reg),
     .rst_n_in  (core_reset_n),
@@ -73,30 +80,34 @@ module reg_port (
     .rst_n_out (core_alive_n)
   );
 
+  // The core reset copy asserts asynchronously, so it passes two more
+  // flip-flops before any logic reads it. Every clk_reg flip-flop then sees
+  // the core go down at the same edge.
+  always_ff @(posedge clk_reg) begin
+    core_live <= {core_live[0], core_alive_n};
+  end
+
   // bring core state into clk_reg
   sync_2ff u_up_sync (
     .clk   (clk_reg),
-    .rst_n (core_alive_n),
+    .rst_n (1'b1),
     .d     (core_up),
     .q     (core_up_seen)
   );
 
-  // The acknowledge synchronizer is reset by the core reset alone, so after a
-  // port reset a new transfer still waits for the old acknowledge to fall.
   sync_2ff u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (core_alive_n),
+    .rst_n (1'b1),
     .d     (core_ack),
     .q     (ack_seen)
   );
 
-  assign core_down = !core_alive_n || !core_up_seen;
+  assign core_down = !core_live[1] || !core_up_seen;
 
-  // handshake in clk_reg
+  // master side handshake
   always_ff @(posedge clk_reg) begin
     if (!reg_reset_n) begin
       port_state <= PORT_IDLE;
-      request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
@@ -106,8 +117,7 @@ module reg_port (
             reg_ack <= 1'b1;
             reg_rdata <= '0;
             port_state <= PORT_HOLD;
-          end else if (reg_req && !ack_seen) begin
-            request <= 1'b1;
+          end else if (reg_req) begin
             port_state <= PORT_WAIT;
           end
         end
@@ -116,20 +126,14 @@ module reg_port (
             reg_ack <= 1'b1;
             reg_rdata <= '0;
             port_state <= PORT_HOLD;
-          end else if (ack_seen) begin
+          end else if (attached && done) begin
             reg_ack <= 1'b1;
-            reg_rdata <= core_rdata;
+            reg_rdata <= result;
             port_state <= PORT_HOLD;
           end
         end
-        PORT_HOLD: begin
-          if (!reg_req) begin
-            request <= 1'b0;
-            port_state <= PORT_RELEASE;
-          end
-        end
         default: begin
-          if (!ack_seen || core_down) begin
+          if (!reg_req) begin
             reg_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end
@@ -138,12 +142,63 @@ module reg_port (
     end
   end
 
-  // hold the transfer while the request is high
+  // take the transfer as the request is seen
   always_ff @(posedge clk_reg) begin
     if (port_state == PORT_IDLE && reg_req) begin
-      hold_write <= reg_write;
-      hold_word <= reg_addr[15:2];
-      hold_wdata <= reg_wdata;
+      req_write <= reg_write;
+      req_word <= reg_addr[15:2];
+      req_wdata <= reg_wdata;
+    end
+  end
+
+  // The crossing reads only flip-flops of the master side, never the port
+  // reset, and runs its handshake to the end whatever the master does. A
+  // write stays owed until the master has seen its reg_ack. A waiting
+  // transfer that is the same write takes over its result instead of
+  // running again, which is how a write repeated after a port reset runs
+  // once. A read is never taken over, so a repeated read is read afresh.
+  assign same = owed && hold_write && req_write && hold_word == req_word && hold_wdata == req_wdata;
+  assign launch = port_state == PORT_WAIT && !attached && !same && !request && !ack_seen;
+
+  always_ff @(posedge clk_reg) begin
+    if (core_down) begin
+      attached <= 1'b0;
+      request <= 1'b0;
+      done <= 1'b0;
+      owed <= 1'b0;
+    end else begin
+      if (port_state != PORT_WAIT) begin
+        attached <= 1'b0;
+      end else if (same || launch) begin
+        attached <= 1'b1;
+      end
+      if (launch) begin
+        request <= 1'b1;
+        done <= 1'b0;
+      end else if (request && ack_seen) begin
+        request <= 1'b0;
+        done <= 1'b1;
+      end
+      if (launch) begin
+        owed <= 1'b1;
+      end else if (reg_ack) begin
+        owed <= 1'b0;
+      end
+    end
+  end
+
+  // hold the transfer while the request is high
+  always_ff @(posedge clk_reg) begin
+    if (launch) begin
+      hold_write <= req_write;
+      hold_word <= req_word;
+      hold_wdata <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (request && ack_seen) begin
+      result <= core_rdata;
     end
   end
 

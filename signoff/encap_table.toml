@@ -75,7 +75,7 @@ reason = "The held transfer is loaded before the request rises and stays stable 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
-to = ["u_reg_port.reg_rdata"]
+to = ["u_reg_port.result"]
 reason = "The read data is held in clk while the acknowledge is high; clk_reg loads it only when the synchronized acknowledge is seen."
 
 [[inserted]]
