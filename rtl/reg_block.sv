@@ -30,6 +30,7 @@ module reg_block (
 
   // memory test
   input  logic              mbist_running,
+  input  logic              mbist_start,
   input  logic              mbist_refused,
   input  logic              mbist_done,
   input  logic              mbist_pass,
@@ -241,6 +242,9 @@ module reg_block (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error <= '0;
+    end else if (mbist_start) begin
+      // cleared when the memory test starts, as by a core reset
+      error <= error_set;
     end else if (write && access_word == WORD_ERROR) begin
       error <= (error & ~access_wdata[4:0]) | error_set;
     end else begin

@@ -24,6 +24,7 @@ module vm_ctrl (
 
   // memory test and slices
   input  logic         mbist_run,
+  input  logic         mbist_start,
   input  logic         reinit,
   input  logic [3:0]   slice_init_done,
 
@@ -282,6 +283,12 @@ module vm_ctrl (
             state <= CTRL_IDLE;
           end
         endcase
+      end
+      // The memory test destroys every run, so RESULT is cleared when it
+      // starts, as by a core reset. No command runs during the test.
+      if (mbist_start) begin
+        result_valid <= 1'b0;
+        result_base <= '0;
       end
     end
   end
