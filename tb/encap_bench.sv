@@ -867,6 +867,10 @@ package encap_bench;
     // resets and start-up
 
     task assert_core_reset();
+      // Stamp the assertion here as well, because a monitor that runs on a
+      // clk edge in the same time step could otherwise read the last one.
+      pins.reset_asserted_ns = $realtime;
+      pins.reset_phase_ns = $realtime - pins.last_edge_ns;
       pins.rst_n = 1'b0;
       model.core_reset();
       set_resolve_mode(SETTLING, 1_000_000);
