@@ -322,7 +322,14 @@ unset_case_analysis $enables
 repair_design
 set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
+
+# Hold is repaired with the scan enable free, so that its paths to the
+# scan flops, clock gates and SRAM inputs, which shift mode times, get
+# their delay too. Their minimum input delay and the clock tree are the
+# same in every mode.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
+set_case_analysis 0 [get_ports scan_en]
 
 # legalize
 detailed_placement

@@ -54,6 +54,9 @@ unset_case_analysis $enables
 repair_design -slew_margin $::env(SLICE_SLEW_MARGIN_PCT) -cap_margin $::env(SLICE_SLEW_MARGIN_PCT)
 set_case_analysis 0 $enables
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN_PS) -repair_tns 100
+
+# repair hold with the scan enable free, as at the clock tree stage
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS) -setup_margin $::env(SLICE_SETUP_MARGIN_PS)
 global_route -start_incremental
 detailed_placement
@@ -82,6 +85,7 @@ if {[sta::worst_slack_cmd min] < $::env(SLICE_HOLD_MARGIN_PS) * 0.5e-12} {
   set after [slack_line "route: repaired again"]
   puts $after
 }
+set_case_analysis 0 [get_ports scan_en]
 write_db $::env(DESIGN_DIR)/8_1_grt.odb
 
 # Detailed routing takes most of the stage, so it starts only when setup
