@@ -60,7 +60,7 @@ slice_check_fails: $(BUILD)/encap_slice/5_place.odb
 	@mkdir -p $(BUILD)/check_fails
 	python3 scripts/swap_chain.py $(BUILD)/encap_slice/reports/scan_chains.txt $(BUILD)/check_fails/scan_chains.txt
 	@if openroad -python -exit scripts/check_floorplan.py --settings flow/slice.mk \
-	    --floorplan $(BUILD)/encap_slice/2_floorplan.odb --placed $< \
+	    --start $(BUILD)/encap_slice/4_scan.odb --placed $< \
 	    --chains $(BUILD)/check_fails/scan_chains.txt > $(BUILD)/check_fails/check.log 2>&1; then \
 	  echo "slice_check_fails: the check passed a bad chain file"; exit 1; \
 	else \

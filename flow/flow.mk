@@ -274,7 +274,7 @@ slice_route_image: $(SLICE_DIR)/6_final.odb
 # floorplan and scan targets on the placed slice
 slice_check: $(SLICE_DIR)/5_place.odb
 	@$(OPENROAD_PYTHON) scripts/check_floorplan.py \
-	  --settings flow/slice.mk --floorplan $(SLICE_DIR)/2_floorplan.odb \
+	  --settings flow/slice.mk --start $(SLICE_DIR)/4_scan.odb \
 	  --placed $< --chains $(SLICE_DIR)/reports/scan_chains.txt
 
 # layout picture of the placed slice

@@ -50,8 +50,24 @@ if len(banks) != 8 or len(descriptors) != 2:
 for inst in banks + descriptors:
     print(f"floorplan:   {inst.getMaster().getName()} {inst.getName()}")
 
-# count the standard cell area
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+# Count the standard cell area of the netlist that placement starts from.
+# The scan stage swaps every DFFHQN for the wider SDFH, so each counts at
+# its scan twin's size here.
+flop = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(SL|L|R)$")
+
+
+def placed_master(inst):
+    master = inst.getMaster()
+    match = flop.match(master.getName())
+    if match:
+        twin = design.getDb().findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+        if twin is None:
+            sys.exit(f"floorplan: {master.getName()} has no scan twin")
+        return twin
+    return master
+
+
+cell_area = sum(um(placed_master(inst).getWidth()) * um(placed_master(inst).getHeight())
                 for inst in block.getInsts() if not inst.getMaster().isBlock())
 macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in banks + descriptors)
 

@@ -8,7 +8,7 @@ import odb
 
 parser = argparse.ArgumentParser(description="hold the placed slice to its floorplan and scan targets")
 parser.add_argument("--settings", required=True, help="the flow's slice settings (make syntax)")
-parser.add_argument("--floorplan", required=True, help="database after floorplan, for the starting utilization")
+parser.add_argument("--start", required=True, help="database that placement starts from, scan flops in, for the starting utilization")
 parser.add_argument("--placed", required=True, help="placed database")
 parser.add_argument("--chains", required=True, help="chain order written by the scan stage")
 arguments = parser.parse_args()
@@ -45,8 +45,8 @@ def bank_index(inst):
 
 
 # starting utilization, cells over the rows left beside the macros
-print(f"check: reading {arguments.floorplan}")
-block = read(arguments.floorplan)
+print(f"check: reading {arguments.start}")
+block = read(arguments.start)
 dbu = block.getDbUnitsPerMicron()
 rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows()) / dbu / dbu
 cells = sum(area(inst, dbu) for inst in block.getInsts()

@@ -25,8 +25,9 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.5
 
-# Outline at RTL freeze: 187.92 x 100.44 um gives the 48% starting
-# utilization; the bound allows 2% for row and pin-grid snapping.
+# Outline: about 187.92 x 105.30 um gives the 48% starting utilization of
+# the netlist that placement starts from, scan flip-flops included; the
+# bound allows 2% for row and pin-grid snapping.
 [[goal]]
 figure = "die_area_um2"
-max = 19250
+max = 20200
