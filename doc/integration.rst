@@ -133,16 +133,21 @@ two clocks goes through a synchronizer.
 Resets
 ~~~~~~
 
-Each reset may be asserted alone. ``rst_n`` clears the ``clk`` domain:
-every pipe stops accepting requests and drops the responses in flight,
-while the register port keeps answering with its ``clk_reg`` side, and a
-register access that reaches the core during the reset is answered as the
-core reset describes in the interface description. ``rst_reg_n`` clears
-only the ``clk_reg`` side of the register port, and the pipes keep
-running. Keep ``clk`` running while ``rst_n`` is released, and ``clk_reg``
-while ``rst_reg_n`` is released, because each release passes two
-synchronizer stages of its own clock. In the test modes ``test_mode``
-bypasses the synchronizers, so both resets act directly.
+Each reset may be asserted alone. ``rst_n`` may be a pulse of any width,
+and a one-cycle pulse resets the block fully. It clears the ``clk``
+domain, so every pipe stops accepting requests and drops the responses in
+flight. The register port keeps answering on its ``clk_reg`` side and
+recovers without ``rst_reg_n``, and a transfer that meets the reset is
+answered as the Core reset section of the interface description gives.
+``rst_reg_n`` resets only the ``clk_reg`` side of the register port, and
+the pipes keep running. The chip's register master must then repeat the
+transfer it had in progress, as the Register port reset section of the
+interface description gives.
+
+Keep ``clk`` running while ``rst_n`` is released, and ``clk_reg`` while
+``rst_reg_n`` is released, because each release passes two synchronizer
+stages of its own clock. In the test modes ``test_mode`` bypasses the
+synchronizers, so both resets act directly.
 
 Power and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,5 +274,9 @@ is derived from the March C- sequence and the group rules of
 bench's ``mbist`` run, the fetch ports were ready again 13,340 cycles after
 the start, and DONE was read after 13,469 cycles with the status polled
 every 64 cycles.
+
+An accepted start clears ERROR, as the Memory test section of the
+interface description gives, so step 7 of the procedure below finds
+MBIST_REFUSED set only when that start was refused.
 
 .. include:: generated/mbist_map.rst

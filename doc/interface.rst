@@ -123,16 +123,16 @@ not cleared by a reset.
 Register port
 ~~~~~~~~~~~~~
 
-=============== ===== ======= ==================================================
+=============== ===== ======= ========================================================
 port            dir   width   description
-=============== ===== ======= ==================================================
+=============== ===== ======= ========================================================
 reg_req         in    1       request level, ``clk_reg`` domain
 reg_write       in    1       high for a write
 reg_addr        in    16      byte address, bits [1:0] ignored
 reg_wdata       in    32      write data
 reg_ack         out   1       acknowledge level
-reg_rdata       out   32      read data, valid while ``reg_ack`` is high
-=============== ===== ======= ==================================================
+reg_rdata       out   32      read data while ``reg_ack`` is high, zero for a write
+=============== ===== ======= ========================================================
 
 The port uses a four-phase handshake in the ``clk_reg`` domain. The master
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and
@@ -186,7 +186,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Undefined addresses read as
-zero and ignore writes. Reserved bits read as zero.
+zero and ignore writes, and COMMAND and MBIST_CTRL read as zero. Reserved
+bits read as zero and are ignored when written. ARG_DESC is the exception,
+because it holds a whole descriptor.
 
 ========= =============== ==== ===============================================
 address   name            type description
@@ -224,10 +226,12 @@ bit   name             meaning
 4     RESOLVE_ACTIVE   the slices accept resolve requests
 5     QUEUE_EMPTY      no run waits in the retire queue
 6     EPOCH0           current epoch, bits [7:6]
-8     WAIT_DRAIN       a command waits for an epoch to drain
+8     WAIT_DRAIN       a command's epoch advance waits
 ===== ================ ===================================================
 
-STATUS bits [7:6] give the current epoch.
+STATUS bits [7:6] give the current epoch. WAIT_DRAIN is set while the epoch
+advance of a command waits for the next epoch's count to reach zero, for
+the run queued with that epoch to be freed, or for a free in progress.
 
 ERROR, each bit sticky until written with 1
 
@@ -250,7 +254,16 @@ Commands
 ~~~~~~~~
 
 A write to COMMAND starts a command and sets BUSY until it ends. Argument
-registers are read when the command starts.
+registers are read when the command starts. A COMMIT writes its slabs in
+ascending order, and a sweep writes the changed descriptor words in
+ascending word order.
+
+A command ends, and BUSY falls, one cycle after its last broadcast leaves
+the version manager (two cycles after, for BIND). A broadcast reaches the
+slices' macros 4 cycles after it leaves the version manager, and the slices
+take up an epoch 2 cycles after it leaves. The last write of a command
+therefore lands up to 3 cycles after BUSY falls, which is before a STATUS
+read that shows BUSY clear can be acknowledged.
 
 COMMIT
    Allocates a run of ``ceil(ARG_LENGTH/16)`` slabs within one 32-slab word
@@ -275,38 +288,42 @@ An epoch advance waits until the next epoch has a zero count and no queued
 run is tagged with it. A queued run is tagged with the epoch that was left,
 and is returned to the free map once that epoch and every older one have a
 zero count, in queue order, after the count events of the last advance have
-arrived. This happens within 256 cycles of the last count reaching zero. A run is therefore never freed while a packet that can hold it is
-in flight, and steady commits still free old runs.
+arrived. Runs are freed between commands and while an advance waits,
+within 256 cycles of the last count reaching zero or of the end of a
+command running then, whichever is later. A run is therefore never freed
+while a packet that can hold it is in flight, and steady commits still
+free old runs.
 
 Refusals and errors
 ~~~~~~~~~~~~~~~~~~~
 
-====================================================== =========================================
-case                                                   outcome
-====================================================== =========================================
-command while BUSY or while the memory test runs       ignored, REFUSED
-COMMIT or RELEASE while DRAINED is clear               ignored, REFUSED
-COMMIT or RELEASE with a length of 0 or above 128      ignored, BAD_LENGTH
-RESOLVE_EN set while DRAINED is clear                  RESOLVE_EN stays clear, REFUSED
-staging access while BUSY or during the memory test    write ignored, read returns 0, REFUSED
-MBIST start unless idle, drained and every count zero  ignored, MBIST_REFUSED
-MBIST start within 16 cycles of resolve being disabled ignored, MBIST_REFUSED
-RESOLVE_EN set during the memory test                  RESOLVE_EN stays clear, REFUSED
-COMMAND with opcode 0 or 4 to 7                        ignored, no error
-====================================================== =========================================
+==================================================================== =========================================
+case                                                                 outcome
+==================================================================== =========================================
+command with opcode 1 to 3 while BUSY or while the memory test runs  ignored, REFUSED
+COMMIT or RELEASE while DRAINED is clear                             ignored, REFUSED
+COMMIT or RELEASE with a length of 0 or above 128                    ignored, BAD_LENGTH
+RESOLVE_EN set while DRAINED is clear                                RESOLVE_EN stays clear, REFUSED
+staging access while BUSY or during the memory test                  write ignored, read returns 0, REFUSED
+MBIST start unless idle, drained, every count zero and no epoch bad  ignored, MBIST_REFUSED
+MBIST start within 16 cycles of resolve being disabled               ignored, MBIST_REFUSED
+RESOLVE_EN set during the memory test                                RESOLVE_EN stays clear, REFUSED
+COMMAND with opcode 0 or 4 to 7, also while BUSY or in the test      ignored, no error
+==================================================================== =========================================
 
-A transfer before INIT_DONE is not refused but answered as the core reset
-section says, so it sets no error bit. A command is checked for refusal
-before its lengths. COMMIT with REPLACE
-checks both ARG_LENGTH and the old length, and RELEASE checks the old
-length. RESULT is written when the command ends. After NO_SPACE, RESULT.valid is
-clear and the base field keeps its old value. STATUS.INIT_DONE reads
-low for the whole memory test and the initialization after it, while the
-register port keeps serving transfers.
+A refusal or length error is set in ERROR before the write that raised it
+is acknowledged. A transfer after a core reset and before INIT_DONE is not
+refused but answered as the Core reset section says, so it sets no error
+bit. A command is checked for refusal before its lengths. COMMIT with
+REPLACE checks both ARG_LENGTH and the old length, and RELEASE checks the
+old length. RESULT is written when the command ends. After NO_SPACE,
+RESULT.valid is clear and the base field keeps its old value.
+STATUS.INIT_DONE reads low for the whole memory test and the initialization
+after it, while the register port keeps serving transfers.
 
 A count that would leave its range stays at its limit for that cycle, and
-its epoch is marked bad until the next core reset or memory test. Later
-events move the count again, but a bad epoch is never taken as drained.
+its epoch is marked bad until the next core reset. Later events move the
+count again, but a bad epoch is never taken as drained.
 
 Writing CTRL with both RESOLVE_EN and DRAINED set is accepted. The enable
 reaches the slices, and STATUS.COUNTING is set, 16 cycles after DRAINED is
@@ -334,8 +351,8 @@ register access during a command                       registers other than stag
                                                        staging accesses are refused
 register access during the memory test                 as during a command, and commands are refused
 memory test against traffic                            refused unless resolve is disabled, every count is
-                                                       zero, DRAINED is set and no command runs. During the
-                                                       test both pipe readies are low
+                                                       zero, no epoch is bad, DRAINED is set and no command
+                                                       runs. During the test both pipe readies are low
 four pipes retiring in one cycle                       every event is counted in that cycle
 fetch or drop while COUNTING is clear                  served and not counted
 transfer meeting a core reset                          see below
@@ -355,34 +372,57 @@ is set. Fetch ports accept requests again at most 8 cycles after the reset is
 released, and are served from the unchanged slab banks without counting.
 The staging buffer contents are undefined after a core reset.
 
-A register transfer whose ``reg_ack`` has not risen when ``rst_n`` is
-asserted, or that starts while the core is in reset or before INIT_DONE,
-is acknowledged with ``reg_rdata`` zero and has no lasting effect. Software
-must repeat it after INIT_DONE. This holds whatever the timing, because the
-``clk_reg`` side decides the outcome and the core side does not act on a
-request that was pending across its reset.
+The register port sees ``rst_n`` at most four ``clk_reg`` rising edges
+after it is asserted, through a reset synchronizer and two more
+flip-flops, and all of its ``clk_reg`` logic sees it at the same edge. A
+transfer whose ``reg_ack`` has not risen by then is acknowledged with
+``reg_rdata`` zero and has no lasting effect, and software must repeat it
+after INIT_DONE. A transfer that starts after a core reset and before the
+register port has seen INIT_DONE is answered the same way. The port sees
+INIT_DONE at most 3 ``clk_reg`` cycles after it is set. The core side never
+acts on a request that was pending across its reset, and the port never
+needs ``rst_reg_n`` to recover.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` clears only the ``clk_reg`` side of the register port.
-``reg_ack`` falls, a transfer in progress is abandoned and the master must
-repeat it. A command already started runs to its end. The core side
-finishes its half of the handshake and waits for the next request, which
-may start in the first ``clk_reg`` cycle after the reset is released.
+``rst_reg_n`` resets only the ``clk_reg`` side of the register port, and
+is caught asynchronously by a reset synchronizer. ``reg_ack`` is low from
+the first ``clk_reg`` rising edge at which ``rst_reg_n`` is low, and at
+power-up it is undefined until that edge. The port ignores ``reg_req``
+while ``rst_reg_n`` is low and until the third ``clk_reg`` rising edge after
+the release. From that edge on, a request that is high starts a transfer.
+
+A transfer is complete when the master sees ``reg_ack`` high at a
+``clk_reg`` rising edge, including the first edge at which ``rst_reg_n`` is
+low. The master must repeat any other transfer that was in progress as its
+first transfer after the release, with the same address, direction and
+data. An abandoned write may already have taken effect. Its repeat is then
+not executed again but is acknowledged once the abandoned write has
+finished, so every write takes effect exactly once and any error it raised
+is in ERROR. A read is executed again. If the first transfer after the
+release is not that repeat, it waits until the abandoned transfer has
+finished in the core, which may then have taken effect. A command or memory
+test already started runs to its end.
 
 Memory test
 -----------
 
-A write of MBIST_CTRL.START runs March C- on all 48 macros, with up to 4
-macros a controller at once. The pipes' ready outputs are low from the
-start until the test and the following initialization end. Each macro's
+A write of MBIST_CTRL.START runs March C- on all 48 macros, with
+MBIST_PARALLEL (2) macros a controller at once. The pipes' ready outputs
+are low from the start until the test and the following initialization
+end. Each macro's
 fail bit is sticky until the next start, and PASS is set when DONE is set
 and no fail bit is. The test destroys every template, so software reloads
 them afterwards. The top's initialization after the test starts once all
 five controllers have reported done, and a slice reports done only after
 its own descriptor clear, so the test and the initialization after it take
 at least 10 x 256 x ceil(10 / MBIST_PARALLEL) + 512 cycles from the start
-(13,312 with MBIST_PARALLEL at 2). Everything that a core reset initializes is initialized
-again, except DRAINED, which stays set, and the command argument
-registers. Resolve stays disabled until software sets RESOLVE_EN.
+(13,312 with MBIST_PARALLEL at 2).
+
+RESULT and ERROR are cleared when the test starts, as by a core reset, so
+ERROR reads zero after the test unless a transfer during it was refused. A
+MBIST_REFUSED raised by a START written during the test stays set. The rest
+of what a core reset initializes is initialized again after the test,
+except DRAINED, which stays set, and the command argument registers.
+Resolve stays disabled until software sets RESOLVE_EN.

@@ -499,18 +499,22 @@ Reset of one domain alone
 
 Core reset (``rst_n``) alone clears the whole ``clk`` domain and
 initializes it as above. The ``clk_reg`` side of the register port keeps
-running. A transfer that has not been acknowledged when ``rst_n`` is
-asserted, or that starts before INIT_DONE, is acknowledged with read data
-zero and has no lasting effect. The ``clk_reg`` side decides this outcome
-from a copy of ``rst_n`` asserted asynchronously in its own domain, and
-the core side only accepts a request after it has seen the request line
-low once since its reset, so a pending request is never executed twice.
+running and sees the reset through a reset synchronizer and two more
+flip-flops, at most four ``clk_reg`` edges after its assertion. A transfer
+whose ``reg_ack`` has not risen by then, or that starts after a core reset
+and before the register port has seen INIT_DONE, is acknowledged with read
+data zero and has no lasting effect. The core side only accepts a request
+after it has seen the request line low once since its reset, so a request
+pending across the reset is never executed.
 
-Register port reset (``rst_reg_n``) alone clears the ``clk_reg`` side only.
-``reg_ack`` falls, and a transfer in progress is abandoned. A command that
-has started runs to its end, and every core register keeps its value. The
-core side lowers its acknowledge when it sees the request fall, and the
-next request is accepted from the first ``clk_reg`` cycle after the reset.
+Register port reset (``rst_reg_n``) alone resets the ``clk_reg`` side of
+the handshake only. ``reg_ack`` is low from the first ``clk_reg`` edge in
+reset, and requests are ignored until the third ``clk_reg`` edge after the
+release. The crossing into the core finishes a transfer in progress, and
+the master repeats it after the release. A repeated write takes effect
+once and a repeated read is read again, as the Register port reset section
+of the interface description gives. A command or memory test that has
+started runs to its end, and every core register keeps its value.
 
 Memory test
 -----------
@@ -541,7 +545,8 @@ The test starts only when resolve has been disabled for 16 cycles, every
 count is zero and no epoch is bad, DRAINED is set, INIT_DONE is set and no
 command runs.
 Otherwise it is refused with ERROR.MBIST_REFUSED. The pipes' ready
-outputs are low for the whole run. Afterwards everything that a core reset
+outputs are low for the whole run. RESULT and ERROR are cleared when the
+test starts, as by a core reset. Afterwards the rest of what a core reset
 initializes is initialized again, except DRAINED and the command argument
 registers, and resolve stays disabled until software enables it.
 
