@@ -91,6 +91,8 @@ make_signoff_9, flat        flat       +28.7     0          +2.3    --        --
 make_signoff_10, slice      sign-off   +54.3     0          +4.7    0         0     2,988
 make_signoff_10, top        sign-off   +28.3     0          +11.1   0         0     3,070
 make_signoff_10, flat       flat       +28.3     0          +5.0    --        --    --
+slice_place_2, first        placement  -27.2     -48.9      --      --        --    --
+slice_place_2, last         global     +53.8     0          --      0         --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -179,6 +181,10 @@ swaps on make signoff 8's routed slice, on the stage's own extraction
 (hold at FF). The make_signoff_9 rows are the one-command build of
 2ba96a8, which repeats top_route_8, and the make_signoff_10 rows the
 one-command build of c663fca, release 1.2 (hold at FF).
+
+slice_place_2 is the slice's place stage in the 105.30 um outline, first
+with the placement that diverged and last with ``-max_phi_coef 1.03``,
+whose row gives its global route.
 
 mbist_parallel_1 compares cell counts at three values of ``MBIST_PARALLEL``
 and has no layout.
