@@ -33,7 +33,7 @@ help:
 	@echo "make signoff   every level to GDS, the sign-off command and the own checks"
 .PHONY: help
 
-# CI: function checks at both levels, the unit test, the slice flow through
+# CI: function checks at both levels, the unit tests, the slice flow through
 # placement with its floorplan check, and the early sign-off of both levels
 SIGNOFF_OUT = $(BUILD)/signoff
 
@@ -44,6 +44,8 @@ test:
 	signoff run signoff/encap_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function
 	@echo "test: count saturation unit test"
 	$(MAKE) --no-print-directory unit
+	@echo "test: register port with netlist delays, and its earlier design"
+	$(MAKE) --no-print-directory reg_port_delays
 	@echo "test: slice through placement"
 	$(MAKE) --no-print-directory slice_place slice_check THREADS=$(THREADS)
 	@echo "test: the floorplan check fails on a bad chain file"

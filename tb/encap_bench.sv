@@ -2010,6 +2010,366 @@ package encap_bench;
       checkpoint_ready();
     endtask
 
+    // Raises a transfer on a falling clk_reg edge, asserts rst_reg_n at the
+    // offset after it for the given number of clk_reg periods and returns
+    // after the release. The transfer is complete if the master saw reg_ack
+    // high at a rising edge up to and including the first one that met the
+    // reset, and otherwise the master must repeat it.
+    task cut_transfer(bit write, bit [15:0] address, bit [31:0] data, realtime offset, int periods, output bit complete);
+      bit ack_sampled;
+      bit caught;
+      complete = 1'b0;
+      caught = 1'b0;
+      @(negedge pins.clk_reg);
+      pins.reg_write = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = write ? data : $urandom();
+      pins.reg_req = 1'b1;
+      ack_sampled = pins.reg_ack;
+      fork
+        begin
+          #(offset);
+          pins.ack_watch = 1'b0;
+          pins.rst_reg_n = 1'b0;
+          #(periods * REG_PERIOD_NS);
+          pins.rst_reg_n = 1'b1;
+        end
+      join_none
+
+      // reg_ack changes only at rising edges, so the value taken at the
+      // falling edge before is the one the next rising edge samples
+      while (!caught) begin
+        @(posedge pins.clk_reg);
+        if (pins.reg_req && ack_sampled) begin
+          complete = 1'b1;
+        end
+        caught = !pins.rst_reg_n;
+        if (!caught) begin
+          @(negedge pins.clk_reg);
+          ack_sampled = pins.reg_ack;
+          if (complete) begin
+            pins.reg_req = 1'b0;
+          end
+        end
+      end
+      pins.reg_req = 1'b0;
+      wait (pins.rst_reg_n);
+      pins.ack_watch = 1'b1;
+    endtask
+
+    // offsets of the port reset after reg_req, away from clk_reg edges
+    localparam int CUT_COMMITS = 24;
+    localparam int CUT_ARGUMENTS = 12;
+    localparam int CUT_STARTS = 8;
+
+    function realtime commit_offset(int step);
+      return 0.2 + 1.25 * step;
+    endfunction
+
+    function realtime start_offset(int step);
+      return 2.1 + 3.1 * step;
+    endfunction
+
+    // Outcomes are kept as lists of offsets, because Verilator 5.046 folded
+    // plain counters of these loops to their starting value.
+    realtime doubled_at [$];
+    realtime refused_at [$];
+    realtime wrong_at [$];
+    realtime complete_at [$];
+
+    function string offsets(realtime list [$]);
+      string text;
+      text = "";
+      foreach (list[index]) begin
+        text = {text, $sformatf(" %0.2f", list[index])};
+      end
+      return list.size() == 0 ? "" : {" (at", text, " ns)"};
+    endfunction
+
+    // COMMIT of one slab cut by a port reset, and repeated unless complete.
+    // The free map starts empty and nothing is freed, so first fit places
+    // each run right after the last one that RESULT named, and a commit
+    // that ran twice shows as a gap of one slab.
+    task sweep_cut_commit();
+      int last_base;
+      doubled_at.delete();
+      refused_at.delete();
+      wrong_at.delete();
+      complete_at.delete();
+      last_base = -1;
+      for (int step = 0; step < CUT_COMMITS; step++) begin
+        realtime offset;
+        int periods;
+        longint writes;
+        longint lows [SLICES];
+        bit [31:0] expected;
+        bit [31:0] result;
+        bit [31:0] error_bits;
+        bit complete;
+        bit pipes_agree;
+        offset = commit_offset(step);
+        periods = 1 + step % 2;
+
+        // wait for a quiet bus
+        while (cycle - fetch_last_low[0] < 300 || cycle - resolve_last_low[0] < 300) begin
+          wait_cycles(16);
+        end
+
+        for (int pipe = 0; pipe < SLICES; pipe++) begin
+          lows[pipe] = fetch_lows[pipe];
+        end
+        expected = {1'b1, 20'd0, 11'(last_base + 1)};
+        cut_transfer(1'b1, REG_COMMAND, 32'(CMD_COMMIT), offset, periods, complete);
+        if (!complete) begin
+          write_reg(REG_COMMAND, 32'(CMD_COMMIT));
+        end
+        wait_status(ST_BUSY, 1'b0, 20_000, "the commit to finish");
+        wait_cycles(8);
+        read_reg(REG_RESULT, result);
+        read_reg(REG_ERROR, error_bits);
+        writes = fetch_lows[0] - lows[0];
+        pipes_agree = 1'b1;
+        for (int pipe = 1; pipe < SLICES; pipe++) begin
+          pipes_agree &= fetch_lows[pipe] - lows[pipe] == writes;
+        end
+        last_base = result[31] ? int'(result[10:0]) : last_base;
+        note($sformatf("COMMIT cut at %0.2f ns for %0d periods, %0s: %0d slab writes, RESULT 0x%08h, ERROR 0x%02h",
+                       offset, periods, complete ? "complete" : "repeated", writes, result, error_bits[4:0]));
+
+        // exactly one commit, right after the last run, and no error
+        if (complete) begin
+          complete_at.push_back(offset);
+        end
+        if (writes > 1 || (result[31] && result[10:0] > expected[10:0])) begin
+          doubled_at.push_back(offset);
+        end else if (error_bits[ERR_REFUSED]) begin
+          refused_at.push_back(offset);
+        end else if (writes != 1 || result != expected || error_bits != 0) begin
+          wrong_at.push_back(offset);
+        end
+        if (writes != 1 || !pipes_agree || result != expected || error_bits != 0) begin
+          fail($sformatf("COMMIT cut at %0.2f ns: %0d slab writes, RESULT 0x%08h, ERROR 0x%02h, expected one write and RESULT 0x%08h",
+                         offset, writes, result, error_bits[4:0], expected));
+        end
+
+        // go on from a clean ERROR, so that every step counts alone
+        if (error_bits != 0) begin
+          write_reg(REG_ERROR, 32'h1F);
+        end
+      end
+      note($sformatf("cut COMMIT: %0d of %0d ran twice%s, %0d refused%s, %0d otherwise wrong%s, %0d complete before the reset",
+                     doubled_at.size(), CUT_COMMITS, offsets(doubled_at), refused_at.size(), offsets(refused_at), wrong_at.size(),
+                     offsets(wrong_at), complete_at.size()));
+    endtask
+
+    // ARG_ID written, cut, then repeated or followed by another value
+    task sweep_cut_argument();
+      wrong_at.delete();
+      for (int step = 0; step < CUT_ARGUMENTS; step++) begin
+        realtime offset;
+        bit [31:0] value;
+        bit [31:0] after;
+        bit [31:0] data;
+        bit complete;
+        offset = 0.2 + 2.5 * step;
+        value = 32'(300 + step);
+        after = step % 2 == 0 ? value : value + 32'd100;
+        write_reg(REG_ARG_ID, 32'd7);
+        cut_transfer(1'b1, REG_ARG_ID, value, offset, 1 + step % 2, complete);
+        if (!complete || after != value) begin
+          write_reg(REG_ARG_ID, after);
+        end
+        read_reg(REG_ARG_ID, data);
+        if (data != after) begin
+          wrong_at.push_back(offset);
+          fail($sformatf("ARG_ID write of %0d cut at %0.2f ns and followed by %0d reads %0d", value, offset, after, data));
+        end
+        model.arg_id = after;
+      end
+      expect_error();
+      note($sformatf("cut ARG_ID: %0d of %0d wrong%s", wrong_at.size(), CUT_ARGUMENTS, offsets(wrong_at)));
+    endtask
+
+    // Polls MBIST_STATUS until DONE, then waits for INIT_DONE and reads
+    // MBIST_STATUS again. A test that ran twice would be RUNNING again or
+    // late, so the second read must still show DONE.
+    task mbist_finish(output bit [31:0] status, output bit [31:0] later, output longint took);
+      longint start;
+      start = cycle;
+      status = '0;
+      while (!status[1] && cycle - start < 40_000) begin
+        wait_cycles(256);
+        read_reg(REG_MBIST_STATUS, status);
+      end
+      took = cycle - start;
+      wait_status(ST_INIT_DONE, 1'b1, 2000, "INIT_DONE after the memory test");
+      wait_cycles(40);
+      read_reg(REG_MBIST_STATUS, later);
+    endtask
+
+    // memory test start cut by a port reset, and repeated unless complete
+    task sweep_cut_start();
+      longint longest;
+      refused_at.delete();
+      wrong_at.delete();
+      complete_at.delete();
+      longest = MARCH_OPERATIONS * BANK_ROWS * ((SLICE_MACROS + MBIST_PARALLEL - 1) / MBIST_PARALLEL) + 2 * DESC_ROWS + INIT_LIMIT;
+      for (int step = 0; step < CUT_STARTS; step++) begin
+        realtime offset;
+        longint took;
+        bit [31:0] status;
+        bit [31:0] later;
+        bit [31:0] error_bits;
+        bit complete;
+        bit once;
+        offset = start_offset(step);
+        wait_cycles(40);
+        set_resolve_mode(SETTLING, 1_000_000);
+        set_fetch_mode(SETTLING, 1_000_000);
+        cut_transfer(1'b1, REG_MBIST_CTRL, 32'h1, offset, 1 + step % 2, complete);
+        if (!complete) begin
+          write_reg(REG_MBIST_CTRL, 32'h1);
+        end
+        read_reg(REG_MBIST_STATUS, status);
+        if (!status[0]) begin
+          fail($sformatf("MBIST_STATUS 0x%01h right after the start cut at %0.2f ns, expected RUNNING", status[2:0], offset));
+        end
+        mbist_finish(status, later, took);
+        read_reg(REG_ERROR, error_bits);
+        once = status[2:0] == 3'b110 && later[2:0] == 3'b110 && took <= longest;
+        note($sformatf("MBIST_CTRL.START cut at %0.2f ns, %0s: DONE after %0d cycles, MBIST_STATUS 0x%01h, ERROR 0x%02h",
+                       offset, complete ? "complete" : "repeated", took, later[2:0], error_bits[4:0]));
+        if (complete) begin
+          complete_at.push_back(offset);
+        end
+        if (error_bits[ERR_MBIST_REFUSED]) begin
+          refused_at.push_back(offset);
+        end else if (!once || error_bits != 0) begin
+          wrong_at.push_back(offset);
+        end
+        if (!once || error_bits != 0) begin
+          fail($sformatf("MBIST_CTRL.START cut at %0.2f ns: DONE after %0d cycles, MBIST_STATUS 0x%01h then 0x%01h, ERROR 0x%02h, expected one passing run and no error",
+                         offset, took, status[2:0], later[2:0], error_bits[4:0]));
+        end
+        if (error_bits != 0) begin
+          write_reg(REG_ERROR, 32'h1F);
+        end
+        begin
+          string problem;
+          problem = model.mbist_reinit();
+          if (problem != "") begin
+            fail(problem);
+          end
+        end
+        set_fetch_mode(OPEN, 16);
+        set_resolve_mode(CLOSED, 0);
+      end
+      note($sformatf("cut MBIST_CTRL.START: %0d of %0d set MBIST_REFUSED%s, %0d otherwise wrong%s, %0d complete before the reset",
+                     refused_at.size(), CUT_STARTS, offsets(refused_at), wrong_at.size(), offsets(wrong_at), complete_at.size()));
+    endtask
+
+    // Writes cut by a register port reset run exactly once. The run starts
+    // from a fresh power-on, so that the free map is empty.
+    task test_reg_repeat();
+      power_on();
+      set_ctrl(32'h3);
+      traffic(1'b0);
+      load_template(16);
+      write_args(16, 1'b0, 0, 0);
+      note("COMMIT cut by a register port reset");
+      sweep_cut_commit();
+      note("ARG_ID cut by a register port reset");
+      sweep_cut_argument();
+      note("memory test start cut by a register port reset");
+      set_ctrl(32'h2);
+      wait_cycles(40);
+      sweep_cut_start();
+    endtask
+
+    // The memory test clears RESULT and ERROR, and a start during it is
+    // refused. Runs after test_mbist, with the table idle.
+    task test_mbist_clear();
+      int base;
+      bit [31:0] result;
+      bit [31:0] error_bits;
+      bit [31:0] status;
+      bit [31:0] later;
+      longint took;
+      note("RESULT and ERROR across the memory test");
+      set_ctrl(32'h3);
+      traffic(1'b0);
+
+      // RESULT valid and BAD_LENGTH set before the test
+      add_template(16);
+      base = template_base[template_base.size() - 1];
+      expect_reg(REG_RESULT, 32'hFFFF_FFFF, {1'b1, 20'd0, 11'(base)}, "RESULT after the commit");
+      write_args(0, 1'b0, 0, 0);
+      run_command(CMD_COMMIT, result);
+      expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h10, "ERROR after a commit of length 0");
+
+      // run the test from a disabled resolve
+      for (int round = 0; round < 2; round++) begin
+        bit [31:0] expected;
+        set_ctrl(32'h2);
+        wait_cycles(40);
+        if (!model.mbist_allowed()) begin
+          fail("the model refuses the memory test start");
+        end
+        set_resolve_mode(SETTLING, 1_000_000);
+        set_fetch_mode(SETTLING, 1_000_000);
+        write_reg(REG_MBIST_CTRL, 32'h1);
+
+        // in the second round, start again while the test runs
+        if (round == 1) begin
+          wait_cycles(200);
+          read_reg(REG_MBIST_STATUS, status);
+          if (status[2:0] != 3'b001) begin
+            fail($sformatf("MBIST_STATUS 0x%01h 200 cycles after the start, expected RUNNING", status[2:0]));
+          end
+          write_reg(REG_MBIST_CTRL, 32'h1);
+        end
+
+        // DONE, then 40 cycles, as software would see it
+        took = cycle;
+        status = '0;
+        while (!status[1] && cycle - took < 40_000) begin
+          wait_cycles(256);
+          read_reg(REG_MBIST_STATUS, status);
+        end
+        if (!status[1]) begin
+          fail("memory test never finished");
+        end
+        wait_cycles(40);
+        read_reg(REG_RESULT, result);
+        read_reg(REG_ERROR, error_bits);
+        expected = round == 1 ? 32'h08 : 32'h0;
+        note($sformatf("memory test round %0d: MBIST_STATUS 0x%01h, RESULT 0x%08h, ERROR 0x%02h", round, status[2:0], result, error_bits));
+        if (result != 0) begin
+          fail($sformatf("RESULT 0x%08h after the memory test, expected 0", result));
+        end
+        if (error_bits != expected) begin
+          fail($sformatf("ERROR 0x%08h after the memory test, expected 0x%08h", error_bits, expected));
+        end
+
+        // the model follows the design from here
+        model.result = '0;
+        model.error = expected;
+        begin
+          string problem;
+          problem = model.mbist_reinit();
+          if (problem != "") begin
+            fail(problem);
+          end
+        end
+        wait_status(ST_INIT_DONE, 1'b1, 2000, "INIT_DONE after the memory test");
+        set_fetch_mode(OPEN, 16);
+        set_resolve_mode(CLOSED, 0);
+        wait_cycles(24);
+      end
+      clear_error();
+      expect_idle_status();
+    endtask
+
     // allocation: errors, first fit, a full table and RELEASE
     task test_alloc_full();
       int base;
@@ -2234,9 +2594,15 @@ package encap_bench;
         "r2_r3": test_r2_r3();
         "r5_reset": test_r5_reset();
         "drop_enable": test_drop_enable();
-        "r7_mbist": test_mbist(1'b1);
+        "r7_mbist": begin
+          test_mbist(1'b1);
+          test_mbist_clear();
+        end
         "r11_offsets": test_r11_offsets();
-        "reg_reset": test_reg_reset();
+        "reg_reset": begin
+          test_reg_reset();
+          test_reg_repeat();
+        end
         "alloc_full": test_alloc_full();
         default: fail($sformatf("unknown run %s", test_name));
       endcase

@@ -49,4 +49,9 @@ unit: $(UNIT_SIM)
 	grep -v '^- ' $(TB_BUILD)/unit.log; \
 	[ "$$(grep -v '^- ' $(TB_BUILD)/unit.log | tail -n 1)" = "UNIT PASS" ]
 
-.PHONY: bench unit
+# Register port netlist with crossing and reset delays. The earlier port,
+# kept in tests/reg_port, must fail it.
+reg_port_delays:
+	@tests/reg_port/run_delays.sh $(TB_BUILD)/reg_port_delays
+
+.PHONY: bench unit reg_port_delays
