@@ -415,6 +415,21 @@ proc advance_tap {tap} {
   }
   set net [[$driver findITerm A] getNet]
   set left [[$driver findITerm Y] getNet]
+
+  # Keep the stub short. A tap fed from a line buffer far away gets a long
+  # stub whose delay the placement estimate reads low: in the 89.1 um
+  # north strip, centre taps moved 150 um back along the west line read up
+  # to 100 ps later at FF on the global routes than here.
+  set reach [expr {$::env(TOP_ADVANCE_REACH_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [$tap getLocation] tap_x tap_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] source_x source_y
+      if {abs($source_x - $tap_x) + abs($source_y - $tap_y) > $reach} {
+        return 0
+      }
+    }
+  }
   $input disconnect
   $input connect $net
   puts "cts: tap [$tap getName] fed ahead of [$driver getName] from [$net getName]"
