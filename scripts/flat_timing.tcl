@@ -184,6 +184,31 @@ foreach {group pattern} {
   record $handle $line
 }
 
+# Scan enable paths in shift
+# The setup slack gives the lead that the tester must leave between a
+# change of scan_en and the next clock edge, against the edge as the
+# constraints place it (the registers' mean clock arrival).
+if {$mode eq "shift"} {
+  set line [format "%s %s scan_en " $mode $corner]
+  foreach side {max min} {
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$worst eq ""} {
+      lappend misses "no $check path from scan_en"
+      append line " $check none"
+      continue
+    }
+    set slack [get_property $worst slack]
+    append line [format " %s %.1f ps (to %s)" $check $slack [get_full_name [get_property $worst endpoint]]]
+  }
+  record $handle $line
+}
+
 # Clock insertion from the clk port to every flip-flop of both levels
 # Clock gates and SRAMs are left out. The SRAMs are clocked early on
 # purpose, and a gate is no register.
