@@ -40,7 +40,8 @@ changes. Note the following before you use the views.
 * Each timing model is characterized on the extracted wires with
   propagated clocks, from the ``mbist`` and I/O constraints without
   driving cells, case analysis or derates on its delay arcs. Apply your
-  own derates and hold ``scan_en`` and ``test_mode`` in your modes.
+  own derates, hold ``test_mode`` in your modes and ``scan_en`` in the
+  core speed ones, and time ``scan_en`` in shift.
 * The slice's models are written as the top's flow writes the views it
   is built and signed off with (``flow/views.tcl``, ``flow/view_merge.py``).
   The clock pin is taken at 25 ps of slew, the slew of the top's taps.
@@ -98,7 +99,7 @@ mode    clocks                         inputs held
 ======= ============================== ========================================
 func    clk 833 ps, clk_reg 4 ns       scan_en 0, test_mode 0
 mbist   clk 833 ps, clk_reg 4 ns       scan_en 0, test_mode 0
-shift   clk 5 ns, clk_reg 5 ns         scan_en 1, test_mode 1
+shift   clk 5 ns, clk_reg 5 ns         test_mode 1, scan_en timed
 ======= ============================== ========================================
 
 Clock tree

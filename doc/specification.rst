@@ -576,13 +576,14 @@ The two clocks are asynchronous. Uncertainty is 25 ps for setup and 8 ps
 for hold in every mode, and 5% on-chip variation is applied to cells and
 nets. Setup is timed at SS (0.63 V, 100 C) and hold also at FF.
 
-======= ========================= ===================================
+======= ========================= =========================================
 mode    case analysis             timed
-======= ========================= ===================================
+======= ========================= =========================================
 func    scan_en 0, test_mode 0    every functional path
-shift   scan_en 1, test_mode 1    scan chains at 200 MHz
+shift   test_mode 1               scan chains, capture and ``scan_en`` paths
+                                  at 200 MHz
 mbist   scan_en 0, test_mode 0    functional and memory test paths
-======= ========================= ===================================
+======= ========================= =========================================
 
 Crossings between the clocks go through two-stage synchronizers
 (``sync_2ff``) for the request and acknowledge levels and the core's
@@ -761,9 +762,11 @@ scan       50% in shift,    50% in shift,
            10% otherwise    10% otherwise
 ========== ================ =================
 
-The scan ports carry scan data only in the shift mode at 5 ns. In the core
-speed modes ``scan_en`` is low, ``scan_in[7:0]`` and ``scan_out[7:0]`` are
-gated by it, and the ports keep their checks with a tenth of the period.
+The scan ports carry scan data only in the shift mode at 5 ns, where
+``scan_en`` is timed with the same budget to the scan flip-flops, clock
+gates, SRAM inputs and scan port gates of both levels. In the core speed
+modes ``scan_en`` is low, ``scan_in[7:0]`` and ``scan_out[7:0]`` are gated
+by it, and the ports keep their checks with a tenth of the period.
 
 Power
 -----
