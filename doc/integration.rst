@@ -276,8 +276,4 @@ bench's ``mbist`` run, the fetch ports were ready again 13,340 cycles after
 the start, and DONE was read after 13,469 cycles with the status polled
 every 64 cycles.
 
-An accepted start clears ERROR, as the Memory test section of the
-interface description gives, so step 7 of the procedure below finds
-MBIST_REFUSED set only when that start was refused.
-
 .. include:: generated/mbist_map.rst

@@ -301,7 +301,10 @@ lines += [f"From the start to DONE, the run takes at least {total:,} cycles of `
           f"{operations} x {long_rows}), against {top_cycles:,} at the top. Each slice then clears its",
           f"{package['DESC_ROWS']} descriptor rows before it reports done, and the top clears the {package['DESC_ROWS']} rows of its master copy",
           f"after every controller has reported, which adds {clears}. The register port's handshake and the",
-          "boundary registers between the sequencer and the slices come on top of this figure.", ""]
+          "boundary registers between the sequencer and the slices come on top of this figure.", "",
+          "An accepted start clears ERROR and RESULT, so step 7 finds MBIST_REFUSED set only when step 6 was refused. If a",
+          "register port reset abandons the write of step 6 before its ``reg_ack`` is seen, repeat that write as the first",
+          "transfer after the release. The test then starts once, and the repeat is answered when the abandoned write has run.", ""]
 os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
 with open(arguments.output, "w") as handle:
     handle.write("\n".join(lines))
