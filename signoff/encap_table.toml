@@ -62,6 +62,13 @@ to = ["u_reg_port.u_reg_reset_sync.first", "u_reg_port.u_reg_reset_sync.synced"]
 reason = "The register port reset asserts asynchronously and is released through a two-flop reset synchronizer in clk_reg."
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "rst_reg_n"]
+to = ["core_reset_stage_n", "u_reg_port.core_live", "u_reg_port.port_state", "u_reg_port.reg_ack", "u_reg_port.reg_rdata"]
+reason = "In shift, test_mode bypasses the reset synchronizers, so the scan tester drives both resets as data into the registers that take them synchronously, and holds them steady around every capture edge as it does its other scan inputs. With scan_en timed in shift, the capture paths through these registers' D pins are searched there."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.core_ack", "u_vm_ctrl.core_up"]
 reason = "The request (clk_reg to clk), the acknowledge and the core's ready flag (clk to clk_reg) are single levels, each through a two-flop synchronizer."
