@@ -65,8 +65,8 @@ changes. Note the following before you use the views.
   optimistic, at FF setup 13.6 ps, both at the corner that decides
   neither check (runs/slice_views_3.rst). With the early and late slice
   models, slack through every slice pin on a register path agrees with
-  flat timing within 5.3 ps at SS and 3.5 ps at FF (``make
-  boundary_timing`` in make signoff 10, runs/make_signoff_10.rst).
+  flat timing within 4.1 ps at SS and 4.9 ps at FF (``make
+  boundary_timing`` in make signoff 11, runs/make_signoff_11.rst).
 * The top's models are written with the slice's late and early models of
   the same corner bound to the four slice instances, and its early model
   moves each clock-to-output arc by the earliest less the latest arrival
@@ -112,22 +112,22 @@ west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, whose taps are balanced with
 pad buffers to come out within the slices' register arrivals. The
 figures below are flat timing of both levels on their extraction in func
-mode, in make signoff 10 (runs/make_signoff_10.rst), the build of release
-1.2, except the slice pins' arrival, which is the top's final stage on
-its own extraction with the slices' views, in the same build.
+mode, in make signoff 11 (runs/make_signoff_11.rst), except the slice
+pins' arrival, which is the top's final stage on its own extraction with
+the slices' views, in the same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          320.8 to 333.6   245.4 to 257.9
-to the slices' registers           499.7 to 552.9   361.0 to 413.4
-to the top's registers             489.8 to 536.5   335.4 to 399.0
-insertion delay, both levels       552.9            413.4
-skew, both levels                  63.1             78.0
+to each slice's clock pin          303.9 to 309.0   229.3 to 234.4
+to the slices' registers           481.8 to 520.3   344.2 to 383.1
+to the top's registers             489.5 to 569.8   366.0 to 422.9
+insertion delay, both levels       569.8            422.9
+skew, both levels                  88.0             78.6
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks
-only the port's own side, about 90 flip-flops, on a tree of its own. Its
+only the port's own side, about 180 flip-flops, on a tree of its own. Its
 latency is not balanced against ``clk``, because every path between the
 two clocks goes through a synchronizer.
 
@@ -193,6 +193,21 @@ registered inside its slice, behind one port buffer of the top. The scan
 ports carry scan data only in ``shift``, where they take half the 5 ns
 period. In ``func`` and ``mbist``, where ``scan_en`` is low, they keep
 setup and hold checks with a tenth of the period outside.
+
+``scan_en`` is timed in ``shift`` against the same budget, so a change of
+``scan_en`` may come up to 2.5 ns after a clock edge and must reach every
+scan flip-flop, clock gate and scan port gate by the next one. The routed
+design misses that budget. In make signoff 11 its ``scan_en`` network
+needs 4.82 ns at SS from the pin to the latest ``SE`` pin (setup
+-2,323.5 ps against the budget), and the fastest path reaches a top
+register's ``SE`` pin 11.0 ps too early at FF for a change at the edge
+itself (both edges as the constraints place them, at the registers' mean
+clock arrival). At the 5 ns shift period the tester must therefore change
+``scan_en`` between 0.02 ns and 0.17 ns after a rising edge of ``clk``, or
+stop the shift clocks for one period around each change of ``scan_en``,
+which leaves 9.8 ns. ``scan_out[7:0]`` follows ``scan_en`` through its
+gate, so strobe the outputs only after the first shift edge that follows a
+change. These figures stand in the sign-off configuration's pending list.
 
 The slice's own budgets are the top's less the top's port buffer and wire,
 45 ps, so a slice input may arrive 45 ps later and a slice output must

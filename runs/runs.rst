@@ -93,6 +93,11 @@ make_signoff_10, top        sign-off   +28.3     0          +11.1   0         0 
 make_signoff_10, flat       flat       +28.3     0          +5.0    --        --    --
 slice_place_2, first        placement  -27.2     -48.9      --      --        --    --
 slice_place_2, last         global     +53.8     0          --      0         --    --
+top_clock_5, first top      global     -102.0    -3,102.3   -83.6   0         --    --
+top_clock_5, reach 60 um    global     -51.8     -1,346.7   -34.3   0         --    --
+make_signoff_11, slice      sign-off   +48.3     0          +5.9    0         0     2,997
+make_signoff_11, top        sign-off   -2,340.3  --         +3.8    0         0     3,099
+make_signoff_11, flat       flat       -2,323.5  --         -11.0   --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -181,6 +186,13 @@ swaps on make signoff 8's routed slice, on the stage's own extraction
 (hold at FF). The make_signoff_9 rows are the one-command build of
 2ba96a8, which repeats top_route_8, and the make_signoff_10 rows the
 one-command build of c663fca, release 1.2 (hold at FF).
+
+top_clock_5 gives the top's route stage on global routes before repair,
+with the first clock stage and with the 60 um reach. The make_signoff_11
+rows are the build with the repaired register port and ``scan_en`` timed
+in shift; its top and flat setup are the shift mode's scan enable paths
+(func and mbist: +36.6 ps), and its flat hold is at FF in shift (func:
++3.8 ps).
 
 slice_place_2 is the slice's place stage in the 105.30 um outline, first
 with the placement that diverged and last with ``-max_phi_coef 1.03``,
