@@ -89,16 +89,38 @@ def register_loads(net, domain_of, depth=0):
     return found
 
 
+def clock_gated(net, depth=0):
+    """Whether a clock net comes from a clock gate, looking through buffers
+    and inverters."""
+    if net is None or depth > 64:
+        return False
+    for driver in net.getITerms():
+        if not driver.isOutputSignal():
+            continue
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return True
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        if len(inputs) == 1 and re.match(r"(BUF|INV|HB)", master):
+            return clock_gated(inputs[0].getNet(), depth + 1)
+    return False
+
+
 def first_stages(block, domain_of):
     """Registers whose D comes from a register of another clock through
     repeaters, and whose output reaches the D pin of one register of their
     own clock and nothing else. The path to the second stage may pass a
-    reset gate. Held data captured across the crossing feeds logic, so it
-    stays a scan flop."""
+    reset gate. A synchronizer's first stage samples at every edge of its
+    clock, so a register behind a clock gate loads held data when its enable
+    says the data is stable and stays a scan flop. Held data captured across
+    the crossing feeds logic, so it stays a scan flop too."""
     names = set()
     for inst in block.getInsts():
         data = iterm(inst, "D")
         if data is None or data.getNet() is None or inst.getName() not in domain_of:
+            continue
+        if clock_gated(iterm(inst, "CLK").getNet()):
             continue
         foreign = [other for other in drivers_through_repeaters(data.getNet())
                    if other in domain_of and domain_of[other] != domain_of[inst.getName()]]
