@@ -65,10 +65,12 @@ scan_out        out   10      scan chain outputs
 
 Chains 0 to 7 run through the four slices in order, chain 8 holds the top's
 ``clk`` registers and chain 9 its ``clk_reg`` registers. The chain lengths and
-order are given in the scan pin map. ``scan_in[7:0]`` and ``scan_out[7:0]``
-pass only while ``scan_en`` is high: with ``scan_en`` low, the slices see
-their chain inputs low and ``scan_out[7:0]`` is low. ``scan_out[9:8]`` show
-the last register of chains 8 and 9 in every mode.
+order are given in the scan pin map. ``scan_in[7:0]`` pass only while
+``scan_en`` is high: with ``scan_en`` low, the slices see their chain inputs
+low. ``scan_out[7:0]`` pass only while ``test_mode`` is high: with
+``test_mode`` low they are low, and in test mode they show the last register
+of chains 0 to 7 whatever ``scan_en`` is. ``scan_out[9:8]`` show the last
+register of chains 8 and 9 in every mode.
 
 Resolve port, pipe ``p`` (0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

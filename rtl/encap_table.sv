@@ -546,11 +546,13 @@ module encap_table (
   end
 
   // Slice chains run west to east. The flow stitches the top's own chains 8 and 9.
-  // The through-slice chains pass only while scan_en is high, so in the
-  // functional and memory test modes their inputs and outputs stay low and
-  // carry no path across the die.
+  // The through-slice chains take their inputs only while scan_en is high and
+  // show their outputs only in test mode, so in the functional and memory
+  // test modes their inputs and outputs stay low and carry no path across
+  // the die. The outputs follow test_mode, which stays high for the whole
+  // test, so that no path runs from scan_en to a scan output.
   assign chain[0] = scan_in[7:0] & {8{scan_en}};
-  assign scan_out[7:0] = chain[4] & {8{scan_en}};
+  assign scan_out[7:0] = chain[4] & {8{test_mode}};
   assign scan_out[9:8] = 2'b00;
 
   // place the slices

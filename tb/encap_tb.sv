@@ -114,11 +114,11 @@ module encap_tb;
     end
   end
 
-  // The through-slice chain outputs stay low while scan_en is low
+  // The through-slice chain outputs stay low while test_mode is low
   // (interface specification, clocks, resets and test).
   always @(posedge pins.clk) begin
     if (scan_out[7:0] !== 8'h00) begin
-      $error("scan_out[7:0] is %h with scan_en low", scan_out[7:0]);
+      $error("scan_out[7:0] is %h with test_mode low", scan_out[7:0]);
     end
   end
 
