@@ -39,9 +39,22 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 
 # North ports join a register at the top to a register in the slice, so
 # each side gets half the period.
-set north_inputs [get_ports {rst_n resolve_enable bcast_* mbist_start mbist_run scan_en test_mode scan_in[*]}]
+set north_inputs [get_ports {rst_n resolve_enable bcast_* mbist_start mbist_run test_mode scan_in[*]}]
 set north_outputs [get_ports {init_done inflight_* mbist_done mbist_fail[*] scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.5 * $period}] $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
+
+# scan_en comes from the top's scan_en port, whose budget is half the period
+# in shift, through the top's scan enable tree to the four slices. In shift
+# the slice gives it 70% of the period outside: the port's half and a fifth
+# for the top's tree. In func and mbist, where it is held low, it has half
+# the period, as the other north ports.
+if {$period > 2000} {
+  set scan_enable_fraction 0.7
+} else {
+  set scan_enable_fraction 0.5
+}
+set_input_delay {*}$outside -max [expr {$scan_enable_fraction * $period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

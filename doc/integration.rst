@@ -71,8 +71,7 @@ changes. Note the following before you use the views.
   the same corner bound to the four slice instances, and its early model
   moves each clock-to-output arc by the earliest less the latest arrival
   from its clock (``scripts/handoff_early.py``); its combinational arcs,
-  from ``scan_en`` to ``scan_out[7:0]`` through the scan port gating, have
-  one value.
+  through the scan port gating to ``scan_out[7:0]``, have one value.
 * The SRAM views exist only at the typical corner, so every arc through a
   macro is an estimate at SS and FF.
 * The I/O constraints take the mean clock arrival from the sign-off
@@ -235,8 +234,10 @@ synchronizers is a scan flip-flop (ASAP7 ``SDFH``), and every clock gate
 takes ``SE`` from ``scan_en``. The scan flip-flop has only an inverted
 output, so each stage inverts, and a chain of ``n`` flip-flops delivers
 its input inverted when ``n`` is odd. The top passes ``scan_in[7:0]`` and
-``scan_out[7:0]`` through an AND with ``scan_en``, so chains 0 to 7 shift
-only while ``scan_en`` is high and their outputs are low otherwise.
+``scan_out[7:0]`` through AND gates, the inputs with ``scan_en`` and the
+outputs with ``test_mode``, so chains 0 to 7 take their inputs only while
+``scan_en`` is high and their outputs are low unless ``test_mode`` is
+high.
 
 ``scripts/scan_map.py`` traces every chain in the final databases from its
 ``scan_in`` port to its ``scan_out`` port, through the four slices for

@@ -601,7 +601,20 @@ ASAP7's scan flip-flops lack. Every clock gate is an ``ICGx*`` cell with
 through the four slices in pipe order, eight chains a slice, through the
 north strip, and chains 8 and 9 hold the top's ``clk`` and ``clk_reg``
 registers, so no chain mixes the clocks. No chain is longer than 3,000
-flip-flops or ends on a synchronizer's first stage.
+flip-flops or ends on a synchronizer's first stage. A register behind a
+clock gate loads only when its enable says the data is stable, so it is
+not a synchronizer's first stage even where its data comes from the other
+clock: the register port's read data register is a scan flip-flop.
+
+``scan_en`` reaches every ``SE`` pin through a tree laid by script
+(``flow/scan_enable_tree.tcl``) in the placement stage of each level,
+ahead of repair. Leaf buffers take clusters of at most 24 loads within 40
+um in the slice and 50 um at the top, and each level above takes groups of
+those (8 within 120 um, then 8 within 400 um in the slice; 8 within 150 um,
+6 within 400 um and 4 across the die at the top), up to a root buffer
+beside the port's buffer. Every load passes the same number of levels, and
+a connection longer than 120 um gets a repeater every 120 um. The four
+slice pins are loads of the top's tree like its own registers.
 
 Floorplan
 ---------
@@ -765,8 +778,12 @@ scan       50% in shift,    50% in shift,
 The scan ports carry scan data only in the shift mode at 5 ns, where
 ``scan_en`` is timed with the same budget to the scan flip-flops, clock
 gates, SRAM inputs and scan port gates of both levels. In the core speed
-modes ``scan_en`` is low, ``scan_in[7:0]`` and ``scan_out[7:0]`` are gated
-by it, and the ports keep their checks with a tenth of the period.
+modes ``scan_en`` and ``test_mode`` are low, ``scan_in[7:0]`` are gated by
+``scan_en`` and ``scan_out[7:0]`` by ``test_mode``, and the ports keep their
+checks with a tenth of the period. ``test_mode`` stays high for the whole
+test, so no path runs from ``scan_en`` to a scan output. In shift the
+slice gives its ``scan_en`` pin 70% of the period outside: the top port's
+half and a fifth for the top's scan enable tree.
 
 Power
 -----

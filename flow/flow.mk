@@ -103,7 +103,7 @@ SLICE_SDC = $(foreach mode,func mbist shift,constraints/encap_slice_$(mode).sdc)
 SLICE_FLOW_SDC = constraints/encap_slice_mbist.sdc constraints/encap_slice_drive.sdc constraints/encap_slice_io.sdc
 
 $(SLICE_DIR)/5_place.stamp: $(SLICE_DIR)/4_scan.odb FORCE
-	$(call input_stamp,$< $(SLICE_SDC) flow/libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/libs.py flow/scan.py flow/slice_global_place.tcl flow/slice_place.tcl flow/report_timing.tcl,$(SLICE_PLACE_DENSITY) $(SLICE_SCAN_CHAINS) $(SLICE_SCAN_MAX_FLOPS) $(SLICE_MODES) $(SLICE_SIGNAL_MIN_LAYER) $(SLICE_MAX_LAYER))
+	$(call input_stamp,$< $(SLICE_SDC) flow/libs.tcl flow/read_sdc.tcl flow/check_supply.tcl flow/libs.py flow/scan.py flow/slice_global_place.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/scan_enable_tree.tcl flow/slice_place.tcl flow/report_timing.tcl,$(SLICE_PLACE_DENSITY) $(SLICE_SCAN_CHAINS) $(SLICE_SCAN_MAX_FLOPS) $(SLICE_MODES) $(SLICE_SIGNAL_MIN_LAYER) $(SLICE_MAX_LAYER))
 
 $(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/5_place.stamp
 	@echo "slice: global placement"

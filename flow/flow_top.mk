@@ -167,7 +167,7 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.stamp
 
 # 5 placement with the top chains stitched after global placement
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
-	$(call input_stamp,$< $(sort $(foreach mode,func mbist shift,$(call top_sdc,$(mode)))) flow/libs.tcl flow/libs.py flow/read_sdc.tcl flow/scan.py flow/top_common.tcl flow/top_global_place.tcl flow/top_place.tcl,$(TOP_PLACE_DENSITY) $(TOP_FENCE_GAP_UM) $(TOP_FENCE_DENSITY) $(TOP_PIPE_FENCE_HEIGHT_UM) '$(TOP_SCAN_DOMAINS)' $(TOP_SCAN_MAX_FLOPS) $(TOP_MODES) $(TOP_SIGNAL_MIN_LAYER) $(TOP_MAX_LAYER))
+	$(call input_stamp,$< $(sort $(foreach mode,func mbist shift,$(call top_sdc,$(mode)))) flow/libs.tcl flow/libs.py flow/read_sdc.tcl flow/scan.py flow/top_common.tcl flow/top_global_place.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/scan_enable_tree.tcl flow/top_place.tcl,$(TOP_PLACE_DENSITY) $(TOP_FENCE_GAP_UM) $(TOP_FENCE_DENSITY) $(TOP_PIPE_FENCE_HEIGHT_UM) '$(TOP_SCAN_DOMAINS)' $(TOP_SCAN_MAX_FLOPS) $(TOP_MODES) $(TOP_SIGNAL_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 	$(top_env) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \

@@ -16,6 +16,18 @@ estimate_parasitics -placement
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 buffer_ports
+
+# Build the scan enable tree (flow/scan_enable_tree.tcl) ahead of
+# repair_design, which would lay the enable's 3,700 loads out as a chain of
+# repeaters: leaf buffers on up to 24 loads within 40 um, then up to 8 of
+# those within 120 um, then up to 8 within 400 um, and a root beside the
+# port's buffer, with a repeater every 120 um on longer connections.
+source flow/scan_enable_tree.tcl
+scan_enable_tree scan_en {
+  {BUFx4_ASAP7_75t_L 24 40}
+  {BUFx8_ASAP7_75t_L 8 120}
+  {BUFx12_ASAP7_75t_L 8 400}
+} BUFx12_ASAP7_75t_L 120 BUFx8_ASAP7_75t_L
 repair_design
 set_case_analysis 0 $held
 

@@ -51,6 +51,20 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Build the scan enable tree (flow/scan_enable_tree.tcl) ahead of
+# repair_design, which would lay the enable's 3,000 loads across the die
+# out as a chain of repeaters: leaf buffers on up to 24 loads within 50 um,
+# then up to 8 of those within 150 um, up to 6 within 400 um and up to 4
+# across the die, and a root beside the port's buffer, with a repeater every
+# 120 um on longer connections. The four slice pins are loads like any other.
+source flow/scan_enable_tree.tcl
+scan_enable_tree scan_en {
+  {BUFx4_ASAP7_75t_L 24 50}
+  {BUFx8_ASAP7_75t_L 8 150}
+  {BUFx12_ASAP7_75t_L 6 400}
+  {BUFx12_ASAP7_75t_L 4 1200}
+} BUFx12_ASAP7_75t_L 120 BUFx8_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout
 repair_design
 

@@ -56,6 +56,13 @@ driver = "BUFx8_ASAP7_75t_SL"
 name = "resolve_enable"
 input_pct = [0, 50]
 
+# scan_en in shift: the top port's half of the period and a fifth for the
+# top's scan enable tree (constraints/encap_slice_io.sdc)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 70]
+
 [[timing.port]]
 name = "resolve_*"
 input_ns = [0.0, 0.420]
