@@ -194,19 +194,19 @@ period. In ``func`` and ``mbist``, where ``scan_en`` is low, they keep
 setup and hold checks with a tenth of the period outside.
 
 ``scan_en`` is timed in ``shift`` against the same budget, so a change of
-``scan_en`` may come up to 2.5 ns after a clock edge and must reach every
-scan flip-flop, clock gate and scan port gate by the next one. The routed
-design misses that budget. In make signoff 11 its ``scan_en`` network
-needs 4.82 ns at SS from the pin to the latest ``SE`` pin (setup
--2,323.5 ps against the budget), and the fastest path reaches a top
-register's ``SE`` pin 11.0 ps too early at FF for a change at the edge
-itself (both edges as the constraints place them, at the registers' mean
-clock arrival). At the 5 ns shift period the tester must therefore change
-``scan_en`` between 0.02 ns and 0.17 ns after a rising edge of ``clk``, or
-stop the shift clocks for one period around each change of ``scan_en``,
-which leaves 9.8 ns. ``scan_out[7:0]`` follows ``scan_en`` through its
-gate, so strobe the outputs only after the first shift edge that follows a
-change. These figures stand in the sign-off configuration's pending list.
+``scan_en`` may come up to 2.5 ns after a rising edge of ``clk`` and must
+reach every scan flip-flop, clock gate and SRAM input by the next one: the
+tester leaves at least 2.5 ns between a change of ``scan_en`` and the next
+rising edge, and changes it no earlier than the edge itself (both as the
+constraints place them, at the registers' mean clock arrival). Each level
+distributes ``scan_en`` through a tree of its own (specification, Scan),
+and inside a slice the pin has 70% of the period outside, so the top's
+tree may take a fifth of the period. In make signoff 12 flat timing meets
+this with +759.1 ps of setup at SS, to an SRAM write data input in
+``u_slice3``, and +212.1 ps of hold at FF, to a top register's ``SE`` pin:
+the routed design needs 1.74 ns between a change of ``scan_en`` and the
+next edge at SS. ``scan_out[7:0]`` are gated by ``test_mode``, which is
+constant through the test, so they follow only the chains.
 
 The slice's own budgets are the top's less the top's port buffer and wire,
 45 ps, so a slice input may arrive 45 ps later and a slice output must

@@ -98,6 +98,9 @@ top_clock_5, reach 60 um    global     -51.8     -1,346.7   -34.3   0         --
 make_signoff_11, slice      sign-off   +48.3     0          +5.9    0         0     2,997
 make_signoff_11, top        sign-off   -2,340.3  --         +3.8    0         0     3,099
 make_signoff_11, flat       flat       -2,323.5  --         -11.0   --        --    --
+make_signoff_12, slice      sign-off   +56.5     0          +5.0    0         0     3,009
+make_signoff_12, top        sign-off   +39.7     0          +7.2    0         0     3,088
+make_signoff_12, flat       flat       +34.6     0          +5.0    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -193,6 +196,11 @@ rows are the build with the repaired register port and ``scan_en`` timed
 in shift; its top and flat setup are the shift mode's scan enable paths
 (func and mbist: +36.6 ps), and its flat hold is at FF in shift (func:
 +3.8 ps).
+The make_signoff_12 rows are the build with the scan enable trees, the
+scan outputs gated by ``test_mode`` and the register port's read data
+register on the chains; every mode passes, and each row gives the worst
+of all modes (shift: +772.9 ps at the top and +759.1 ps flat at SS),
+hold at FF.
 
 slice_place_2 is the slice's place stage in the 105.30 um outline, first
 with the placement that diverged and last with ``-max_phi_coef 1.03``,
