@@ -65,8 +65,8 @@ changes. Note the following before you use the views.
   optimistic, at FF setup 13.6 ps, both at the corner that decides
   neither check (runs/slice_views_3.rst). With the early and late slice
   models, slack through every slice pin on a register path agrees with
-  flat timing within 4.1 ps at SS and 4.9 ps at FF (``make
-  boundary_timing`` in make signoff 11, runs/make_signoff_11.rst).
+  flat timing within 4.1 ps at SS and 5.0 ps at FF (``make
+  boundary_timing`` in make signoff 12, runs/make_signoff_12.rst).
 * The top's models are written with the slice's late and early models of
   the same corner bound to the four slice instances, and its early model
   moves each clock-to-output arc by the earliest less the latest arrival
@@ -111,18 +111,18 @@ west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, whose taps are balanced with
 pad buffers to come out within the slices' register arrivals. The
 figures below are flat timing of both levels on their extraction in func
-mode, in make signoff 11 (runs/make_signoff_11.rst), except the slice
+mode, in make signoff 12 (runs/make_signoff_12.rst), except the slice
 pins' arrival, which is the top's final stage on its own extraction with
 the slices' views, in the same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          303.9 to 309.0   229.3 to 234.4
-to the slices' registers           481.8 to 520.3   344.2 to 383.1
-to the top's registers             489.5 to 569.8   366.0 to 422.9
-insertion delay, both levels       569.8            422.9
-skew, both levels                  88.0             78.6
+to each slice's clock pin          307.3 to 315.3   232.4 to 239.8
+to the slices' registers           489.4 to 530.5   349.7 to 387.0
+to the top's registers             463.7 to 531.8   340.6 to 386.7
+insertion delay, both levels       531.8            387.0
+skew, both levels                  68.2             46.4
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks

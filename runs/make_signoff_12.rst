@@ -112,3 +112,21 @@ at SS and FF, and ``make boundary_timing`` within 4.1 ps at SS and
 check_budgets`` passed and regenerated the pin maps and budget tables.
 The mutants check of the top found 25 of 30 again, with the same five
 survivors as before.
+
+Release runs
+------------
+
+On the same build folder, after the commit of the sign-off record:
+
+- ``signoff run signoff/encap_slice.toml --release -j 6``: SIGNOFF PASS,
+  28 checks passed.
+- ``signoff run signoff/encap_table.toml --release -j 6 --out
+  build/signoff/release_table``: SIGNOFF FAIL on ``mutants`` alone, 28
+  checks passed. A release run allows no open row, and the mutant row is
+  the command's undecided proof (25 of 30, mutant 29 the survivor).
+- ``make handoff check_handoff handoff_fails THREADS=3``, with
+  ``build/handoff`` emptied first, at commit ea6a10f: 32 files, 0 built
+  from a dirty work tree; both levels' Liberty, netlist and LEF pins
+  agree; the fail run failed as meant.
+- ``.ci/run`` on a clean clone of ea6a10f with an empty HOME passed.
+
