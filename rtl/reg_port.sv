@@ -42,8 +42,9 @@ module reg_port (
   port_state_t port_state;
   core_state_t core_state;
   logic        reg_reset_n;
+  logic        port_live;
   logic        core_alive_n;
-  logic [1:0]  core_live;
+  logic        core_live;
   logic        core_up_seen;
   logic        core_down;
   logic        req_write;
@@ -64,6 +65,9 @@ module reg_port (
   logic        ack_seen;
   logic        armed;
   logic [31:0] core_rdata;
+  port_state_t port_next;
+  logic        ack_next;
+  logic [31:0] rdata_next;
 
   // synchronize both resets into clk_reg
   reset_sync u_reg_reset_sync (
@@ -80,12 +84,22 @@ module reg_port (
     .rst_n_out (core_alive_n)
   );
 
-  // The core reset copy asserts asynchronously, so it passes two more
-  // flip-flops before any logic reads it. Every clk_reg flip-flop then sees
-  // the core go down at the same edge.
-  always_ff @(posedge clk_reg) begin
-    core_live <= {core_live[0], core_alive_n};
-  end
+  // Both reset copies assert asynchronously, so each passes two more
+  // flip-flops before any logic reads it as data. Every clk_reg flip-flop
+  // then sees a reset at the same edge.
+  sync_2ff u_port_live_sync (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (reg_reset_n),
+    .q     (port_live)
+  );
+
+  sync_2ff u_core_live_sync (
+    .clk   (clk_reg),
+    .rst_n (1'b1),
+    .d     (core_alive_n),
+    .q     (core_live)
+  );
 
   // bring core state into clk_reg
   sync_2ff u_up_sync (
@@ -102,43 +116,62 @@ module reg_port (
     .q     (ack_seen)
   );
 
-  assign core_down = !core_live[1] || !core_up_seen;
+  assign core_down = !core_live || !core_up_seen;
 
   // master side handshake
+  always_comb begin
+    port_next = port_state;
+    ack_next = reg_ack;
+    rdata_next = reg_rdata;
+    case (port_state)
+      PORT_IDLE: begin
+        if (reg_req && core_down) begin
+          ack_next = 1'b1;
+          rdata_next = '0;
+          port_next = PORT_HOLD;
+        end else if (reg_req) begin
+          port_next = PORT_WAIT;
+        end
+      end
+      PORT_WAIT: begin
+        if (core_down) begin
+          ack_next = 1'b1;
+          rdata_next = '0;
+          port_next = PORT_HOLD;
+        end else if (attached && done) begin
+          ack_next = 1'b1;
+          rdata_next = result;
+          port_next = PORT_HOLD;
+        end
+      end
+      default: begin
+        if (!reg_req) begin
+          ack_next = 1'b0;
+          port_next = PORT_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk_reg) begin
-    if (!reg_reset_n) begin
+    if (!port_live) begin
       port_state <= PORT_IDLE;
-      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      case (port_state)
-        PORT_IDLE: begin
-          if (reg_req && core_down) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= '0;
-            port_state <= PORT_HOLD;
-          end else if (reg_req) begin
-            port_state <= PORT_WAIT;
-          end
-        end
-        PORT_WAIT: begin
-          if (core_down) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= '0;
-            port_state <= PORT_HOLD;
-          end else if (attached && done) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= result;
-            port_state <= PORT_HOLD;
-          end
-        end
-        default: begin
-          if (!reg_req) begin
-            reg_ack <= 1'b0;
-            port_state <= PORT_IDLE;
-          end
-        end
-      endcase
+      port_state <= port_next;
+      reg_rdata <= rdata_next;
+    end
+  end
+
+  // Clear reg_ack as the port reset asserts, so that it never rises at an
+  // edge inside the reset, while the rest of the port waits for port_live.
+  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      reg_ack <= 1'b0;
+    end else if (!port_live) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_next;
     end
   end
 
