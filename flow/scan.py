@@ -107,14 +107,35 @@ def clock_gated(net, depth=0):
     return False
 
 
+def reset_copy(block, net):
+    """Whether a net is a reset synchronizer's output, which asserts
+    asynchronously. It comes from a register with an asynchronous reset
+    through repeaters and at most one gate, the test mode bypass."""
+    for name in drivers_through_repeaters(net):
+        inst = block.findInst(name)
+        if iterm(inst, "RESETN") is not None or iterm(inst, "SETN") is not None:
+            return True
+        if iterm(inst, "CLK") is not None:
+            continue
+        for term in inst.getITerms():
+            if not term.isInputSignal():
+                continue
+            for source in drivers_through_repeaters(term.getNet()):
+                register = block.findInst(source)
+                if iterm(register, "RESETN") is not None or iterm(register, "SETN") is not None:
+                    return True
+    return False
+
+
 def first_stages(block, domain_of):
     """Registers whose D comes from a register of another clock through
-    repeaters, and whose output reaches the D pin of one register of their
-    own clock and nothing else. The path to the second stage may pass a
-    reset gate. A synchronizer's first stage samples at every edge of its
-    clock, so a register behind a clock gate loads held data when its enable
-    says the data is stable and stays a scan flop. Held data captured across
-    the crossing feeds logic, so it stays a scan flop too."""
+    repeaters, or from a reset synchronizer's output, and whose output
+    reaches the D pin of one register of their own clock and nothing else.
+    The path to the second stage may pass a reset gate. A synchronizer's
+    first stage samples at every edge of its clock, so a register behind a
+    clock gate loads held data when its enable says the data is stable and
+    stays a scan flop. Held data captured across the crossing feeds logic,
+    so it stays a scan flop too."""
     names = set()
     for inst in block.getInsts():
         data = iterm(inst, "D")
@@ -124,7 +145,7 @@ def first_stages(block, domain_of):
             continue
         foreign = [other for other in drivers_through_repeaters(data.getNet())
                    if other in domain_of and domain_of[other] != domain_of[inst.getName()]]
-        if not foreign:
+        if not foreign and not reset_copy(block, data.getNet()):
             continue
         loads = register_loads(output_term(inst).getNet(), domain_of)
         if len(loads) == 1 and loads[0] is not None and loads[0].getMTerm().getName() == "D" \
