@@ -2013,8 +2013,7 @@ package encap_bench;
     // Raises a transfer on a falling clk_reg edge, asserts rst_reg_n at the
     // offset after it for the given number of clk_reg periods and returns
     // after the release. The transfer is complete if the master saw reg_ack
-    // high at a rising edge up to and including the first one that met the
-    // reset, and otherwise the master must repeat it.
+    // high at a rising edge, and otherwise the master must repeat it.
     task cut_transfer(bit write, bit [15:0] address, bit [31:0] data, realtime offset, int periods, output bit complete);
       bit ack_sampled;
       bit caught;
@@ -2036,14 +2035,15 @@ package encap_bench;
         end
       join_none
 
-      // reg_ack changes only at rising edges, so the value taken at the
-      // falling edge before is the one the next rising edge samples
+      // Take reg_ack at the falling edge before each rising edge. It also
+      // falls with rst_reg_n, so it counts only if rst_reg_n is still high
+      // at that rising edge.
       while (!caught) begin
         @(posedge pins.clk_reg);
-        if (pins.reg_req && ack_sampled) begin
+        caught = !pins.rst_reg_n;
+        if (pins.reg_req && ack_sampled && !caught) begin
           complete = 1'b1;
         end
-        caught = !pins.rst_reg_n;
         if (!caught) begin
           @(negedge pins.clk_reg);
           ack_sampled = pins.reg_ack;
@@ -2513,6 +2513,7 @@ package encap_bench;
       pins.reg_wdata = '0;
       pins.ack_rises = 0;
       pins.stray_acks = 0;
+      pins.acks_in_reset = 0;
       pins.ack_watch = 1'b0;
       id_span = 32;
       choice_percent = 0;
@@ -2629,6 +2630,9 @@ package encap_bench;
       end
       if (pins.stray_acks != 0) begin
         fail($sformatf("reg_ack rose %0d times with no request", pins.stray_acks));
+      end
+      if (pins.acks_in_reset != 0) begin
+        fail($sformatf("reg_ack high at %0d clk_reg rising edges while rst_reg_n was low", pins.acks_in_reset));
       end
       note($sformatf("%0d resolves (%0d misses), %0d fetches, %0d drops", total_resolves, total_misses, total_fetches, total_drops));
       if (reset_count > 0) begin

@@ -46,6 +46,7 @@ interface encap_pins;
   bit ack_watch;
   int stray_acks;
   int ack_edge;
+  int acks_in_reset;
 
   always @(posedge clk) begin
     clk_edges++;
@@ -58,6 +59,13 @@ interface encap_pins;
   always @(negedge rst_n) begin
     reset_asserted_ns = $realtime;
     reset_phase_ns = $realtime - last_edge_ns;
+  end
+
+  // reg_ack seen high at a rising edge inside a register port reset
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n && reg_ack) begin
+      acks_in_reset++;
+    end
   end
 
   always @(posedge reg_ack) begin
