@@ -23,12 +23,16 @@ module reg_port_delay_tb;
   localparam logic [13:0] WORD_X = 14'h0123;
   localparam logic [13:0] WORD_Y = 14'h0456;
   localparam logic [13:0] WORD_CHECK = 14'h0789;
+  localparam logic [13:0] WORD_COMMAND = 14'h0010;
+  localparam logic [13:0] WORD_DESC = 14'h0014;
 
   // sweeps
   localparam int CLK_PHASES = 17;
   localparam int RESET_INSTANTS = 16;
   localparam int CROSSINGS = 6;
   localparam int LEADS = 12;
+  localparam int ACK_PHASES = 4;
+  localparam int ACK_LEADS = 8;
 
   // outcomes
   localparam int GOOD = 0;
@@ -37,6 +41,8 @@ module reg_port_delay_tb;
   localparam int HUNG = 3;
   localparam int LATE = 4;
   localparam int STUCK = 5;
+  localparam int TWICE = 6;
+  localparam int IN_RESET = 7;
 
   logic clk_reg;
   logic clk;
@@ -79,7 +85,8 @@ module reg_port_delay_tb;
     .access_rdata (access_rdata)
   );
 
-  // set_state_delay, set_ack_delay and set_crossing_delay for this netlist
+  // set_state_delay, set_ack_delay, set_data_delay and set_crossing_delay
+  // for this netlist
   `include "delay_table.vh"
 
   // read data of each word, never zero
@@ -182,6 +189,15 @@ module reg_port_delay_tb;
   always @(posedge clk) begin
     if (pending[2]) begin
       access_rdata <= read_value;
+    end
+  end
+
+  // writes that reach the register block, by word
+  int command_writes;
+
+  always @(posedge clk) begin
+    if (access_valid && access_write && access_word == WORD_COMMAND) begin
+      command_writes++;
     end
   end
 
@@ -350,6 +366,119 @@ module reg_port_delay_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // port reset just before the edge that raises reg_ack
+
+  // raise a write of 1 to COMMAND or a read of ARG_DESC on the falling edge
+  task raise_transfer(input bit write);
+    reg_write = write;
+    reg_addr = {write ? WORD_COMMAND : WORD_DESC, 2'b00};
+    reg_wdata = write ? 32'd1 : $random;
+    reg_req = 1'b1;
+  endtask
+
+  // place the next clk rising edge phase ns after a clk_reg rising edge
+  task align_clk(input real phase);
+    @(negedge clk_reg);
+    clk_align = $realtime + 2.5 * REG_PERIOD + phase;
+    repeat (2) @(negedge clk_reg);
+  endtask
+
+  // A first run finds the clk_reg rising edge that raises reg_ack. A second
+  // run, identical up to then, asserts rst_reg_n lead ns before that edge
+  // for one and a half clk_reg cycles, and the master lowers reg_req at the
+  // assertion. It has not seen reg_ack high, so it repeats the transfer as
+  // its first one after the release. reg_ack must be low at every rising
+  // edge while rst_reg_n is low, the write must reach the register block
+  // exactly once and the read must return the register's value.
+  int edge_faults [8];
+
+  task ack_edge_case(input bit write, input real phase, input real lead, output int outcome);
+    logic [31:0] data;
+    bit ready;
+    bit ok;
+    realtime start;
+    int rise_edge;
+    int writes_before;
+    int acks_in_reset;
+    int waited;
+    outcome = GOOD;
+
+    // first run
+    restart(ready);
+    align_clk(phase);
+    raise_transfer(write);
+    start = $realtime;
+    waited = 0;
+    while (!reg_ack && waited < ACK_LIMIT) begin
+      @(posedge clk_reg or posedge reg_ack);
+      waited++;
+    end
+    if (!reg_ack || !ready) begin
+      outcome = HUNG;
+      report($sformatf("%0s, clk phase %0.3f ns: no reg_ack without a reset", write ? "write" : "read", phase));
+      return;
+    end
+    rise_edge = $rtoi(($realtime - start - REG_PERIOD / 2.0) / REG_PERIOD + 0.5) + 1;
+    finish_transfer(ACK_LIMIT, data, ok);
+
+    // second run, cut by the reset
+    restart(ready);
+    align_clk(phase);
+    writes_before = command_writes;
+    raise_transfer(write);
+    start = $realtime;
+    #(start + REG_PERIOD / 2.0 + REG_PERIOD * (rise_edge - 1) - lead - $realtime);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    fork
+      begin
+        #(1.5 * REG_PERIOD);
+        rst_reg_n = 1'b1;
+      end
+    join_none
+    acks_in_reset = 0;
+    while (!rst_reg_n) begin
+      @(posedge clk_reg);
+      if (!rst_reg_n && reg_ack) begin
+        acks_in_reset++;
+      end
+    end
+
+    // the repeat, as the first transfer after the release
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_req = 1'b1;
+    finish_transfer(ACK_LIMIT, data, ok);
+    repeat (20) @(negedge clk_reg);
+
+    // each fault is counted, and the case takes the first
+    if (acks_in_reset != 0) begin
+      outcome = IN_RESET;
+      edge_faults[IN_RESET]++;
+      report($sformatf("%0s, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: reg_ack high at %0d rising edges in reset",
+                       write ? "write" : "read", lead * 1000.0, rise_edge, phase, acks_in_reset));
+    end
+    if (!ok) begin
+      outcome = outcome == GOOD ? HUNG : outcome;
+      edge_faults[HUNG]++;
+      report($sformatf("%0s, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: the repeat was not acknowledged",
+                       write ? "write" : "read", lead * 1000.0, rise_edge, phase));
+    end
+    if (write && command_writes - writes_before != 1) begin
+      outcome = outcome == GOOD ? TWICE : outcome;
+      edge_faults[TWICE]++;
+      report($sformatf("write, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: COMMAND written %0d times",
+                       lead * 1000.0, rise_edge, phase, command_writes - writes_before));
+    end
+    if (!write && ok && data != word_value(WORD_DESC)) begin
+      outcome = outcome == GOOD ? WRONG : outcome;
+      edge_faults[WRONG]++;
+      report($sformatf("read, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: repeat read 0x%08h",
+                       lead * 1000.0, rise_edge, phase, data));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // sweeps
 
   initial begin
@@ -357,7 +486,10 @@ module reg_port_delay_tb;
     int counts [6];
     int core_failed;
     int port_failed;
+    int edge_failed;
+    int edge_counts [8];
     real patterns [2][2];
+    real spreads [3][2];
     real crossing_delay;
     errors = 0;
     shown = 0;
@@ -414,7 +546,44 @@ module reg_port_delay_tb;
     $display("reg_port_delays: port reset %0s, %0d of %0d cases failed", port_failed == 0 ? "PASS" : "FAIL", port_failed,
              CROSSINGS * CLK_PHASES * RESET_INSTANTS);
 
-    if (core_failed == 0 && port_failed == 0 && errors == 0) begin
+    // reg_ack's D 20 ps later than port_state's and reg_rdata's, the
+    // reverse, and no spread
+    spreads[0][0] = 0.0;
+    spreads[0][1] = 0.020;
+    spreads[1][0] = 0.020;
+    spreads[1][1] = 0.0;
+    spreads[2][0] = 0.0;
+    spreads[2][1] = 0.0;
+    edge_failed = 0;
+    set_crossing_delay(0.3);
+    for (int spread = 0; spread < 3; spread++) begin
+      set_state_delay(spreads[spread][0]);
+      set_data_delay(spreads[spread][0]);
+      set_ack_delay(spreads[spread][1]);
+      for (int write = 1; write >= 0; write--) begin
+        for (int index = 0; index < 8; index++) begin
+          edge_counts[index] = 0;
+          edge_faults[index] = 0;
+        end
+        for (int phase = 0; phase < ACK_PHASES; phase++) begin
+          for (int lead = 1; lead <= ACK_LEADS; lead++) begin
+            ack_edge_case(write[0], 0.013 + 0.2 * phase, 0.005 * lead, outcome);
+            edge_counts[outcome]++;
+          end
+        end
+        edge_failed += ACK_PHASES * ACK_LEADS - edge_counts[GOOD];
+        $display("reg_port_delays: ack edge reset, %0s, port_state and reg_rdata +%0.0f ps, reg_ack +%0.0f ps: %0d of %0d with reg_ack high in reset, %0d run twice, %0d wrong, %0d hung",
+                 write ? "write" : "read", spreads[spread][0] * 1000.0, spreads[spread][1] * 1000.0,
+                 edge_faults[IN_RESET], ACK_PHASES * ACK_LEADS, edge_faults[TWICE], edge_faults[WRONG], edge_faults[HUNG]);
+      end
+    end
+    set_state_delay(0.0);
+    set_data_delay(0.0);
+    set_ack_delay(0.0);
+    $display("reg_port_delays: ack edge reset %0s, %0d of %0d cases failed", edge_failed == 0 ? "PASS" : "FAIL", edge_failed,
+             3 * 2 * ACK_PHASES * ACK_LEADS);
+
+    if (core_failed == 0 && port_failed == 0 && edge_failed == 0 && errors == 0) begin
       $display("DELAYS PASS");
     end else begin
       $display("DELAYS FAIL");
