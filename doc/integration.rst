@@ -140,12 +140,14 @@ flight. The register port keeps answering on its ``clk_reg`` side and
 recovers without ``rst_reg_n``, and a transfer that meets the reset is
 answered as the Core reset section of the interface description gives.
 ``rst_reg_n`` resets only the ``clk_reg`` side of the register port, and
-the pipes keep running. The chip's register master must then repeat the
+the pipes keep running. ``reg_ack`` falls as soon as ``rst_reg_n`` falls, so
+a transfer is complete only if the chip's register master saw ``reg_ack``
+high at a ``clk_reg`` rising edge. The master must repeat any other
 transfer it had in progress, as the Register port reset section of the
 interface description gives.
 
 Keep ``clk`` running while ``rst_n`` is released, and ``clk_reg`` while
-``rst_reg_n`` is released, because each release passes two synchronizer
+``rst_reg_n`` is released, because each release passes synchronizer
 stages of its own clock. In the test modes ``test_mode`` bypasses the
 synchronizers, so both resets act directly.
 

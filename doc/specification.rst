@@ -508,13 +508,14 @@ after it has seen the request line low once since its reset, so a request
 pending across the reset is never executed.
 
 Register port reset (``rst_reg_n``) alone resets the ``clk_reg`` side of
-the handshake only. ``reg_ack`` is low from the first ``clk_reg`` edge in
-reset, and requests are ignored until the third ``clk_reg`` edge after the
-release. The crossing into the core finishes a transfer in progress, and
-the master repeats it after the release. A repeated write takes effect
-once and a repeated read is read again, as the Register port reset section
-of the interface description gives. A command or memory test that has
-started runs to its end, and every core register keeps its value.
+the handshake only. ``reg_ack`` falls as soon as ``rst_reg_n`` falls, and
+requests are ignored from the third or fourth ``clk_reg`` edge after the
+assertion until the fifth ``clk_reg`` edge after the release. The crossing
+into the core finishes a transfer in progress, and the master repeats it
+after the release. A repeated write takes effect once and a repeated read
+is read again, as the Register port reset section of the interface
+description gives. A command or memory test that has started runs to its
+end, and every core register keeps its value.
 
 Memory test
 -----------
