@@ -107,23 +107,19 @@ def clock_gated(net, depth=0):
     return False
 
 
-def reset_copy(block, net):
+def reset_copy(block, net, gates=3):
     """Whether a net is a reset synchronizer's output, which asserts
     asynchronously. It comes from a register with an asynchronous reset
-    through repeaters and at most one gate, the test mode bypass."""
+    through repeaters and a few gates, the test mode bypass."""
     for name in drivers_through_repeaters(net):
         inst = block.findInst(name)
         if iterm(inst, "RESETN") is not None or iterm(inst, "SETN") is not None:
             return True
-        if iterm(inst, "CLK") is not None:
+        if iterm(inst, "CLK") is not None or inst.getMaster().isBlock() or gates == 0:
             continue
         for term in inst.getITerms():
-            if not term.isInputSignal():
-                continue
-            for source in drivers_through_repeaters(term.getNet()):
-                register = block.findInst(source)
-                if iterm(register, "RESETN") is not None or iterm(register, "SETN") is not None:
-                    return True
+            if term.isInputSignal() and reset_copy(block, term.getNet(), gates - 1):
+                return True
     return False
 
 
