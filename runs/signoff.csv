@@ -1,36 +1,36 @@
 name,figure,value
 encap_slice,bench_fetch_latency,5
-encap_slice,bench_fetch_mpps,1195.5
+encap_slice,bench_fetch_mpps,1194.2
 encap_slice,bench_mbist_cycles,13397
 encap_slice,bench_resolve_latency,4
-encap_slice,bench_resolve_mpps,1197.1
+encap_slice,bench_resolve_mpps,1197.6
 encap_slice,cell_area_um2,3008.77
 encap_slice,core_area_um2,19159.3
 encap_slice,die_area_um2,19788
 encap_slice,excepted_endpoints,0
 encap_slice,exceptions,7
-encap_slice,hold_slack_ns,0.005045
+encap_slice,hold_slack_ns,0.00538
 encap_slice,period_ns,0.833
-encap_slice,power_mw,67.4724
-encap_slice,setup_slack_ns,0.056549
+encap_slice,power_mw,68.1286
+encap_slice,setup_slack_ns,0.056593
 encap_slice,synth_cells,16688
 encap_slice,timed_endpoints,32878
-encap_slice,wire_length_um,215543
+encap_slice,wire_length_um,215585
 encap_table,bench_fetch_latency,5
-encap_table,bench_fetch_mpps,1195.5
+encap_table,bench_fetch_mpps,1194.2
 encap_table,bench_mbist_cycles,13397
 encap_table,bench_resolve_latency,4
-encap_table,bench_resolve_mpps,1197.1
-encap_table,cell_area_um2,3088.22
+encap_table,bench_resolve_mpps,1197.6
+encap_table,cell_area_um2,3064.07
 encap_table,core_area_um2,157013
 encap_table,die_area_um2,159163
-encap_table,excepted_endpoints,958
+encap_table,excepted_endpoints,888
 encap_table,exceptions,11
-encap_table,hold_slack_ns,0.007216
+encap_table,hold_slack_ns,0.007543
 encap_table,max_delays_ns,5.833
 encap_table,period_ns,0.833
-encap_table,power_mw,314.226
-encap_table,setup_slack_ns,0.039731
-encap_table,synth_cells,10637
-encap_table,timed_endpoints,36688
-encap_table,wire_length_um,297743
+encap_table,power_mw,316.731
+encap_table,setup_slack_ns,0.043732
+encap_table,synth_cells,10791
+encap_table,timed_endpoints,36693
+encap_table,wire_length_um,297790
