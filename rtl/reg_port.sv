@@ -65,6 +65,7 @@ module reg_port (
   logic        ack_seen;
   logic        armed;
   logic [31:0] core_rdata;
+  logic        ack_held;
   port_state_t port_next;
   logic        ack_next;
   logic [31:0] rdata_next;
@@ -121,7 +122,7 @@ module reg_port (
   // master side handshake
   always_comb begin
     port_next = port_state;
-    ack_next = reg_ack;
+    ack_next = ack_held;
     rdata_next = reg_rdata;
     case (port_state)
       PORT_IDLE: begin
@@ -156,24 +157,20 @@ module reg_port (
   always_ff @(posedge clk_reg) begin
     if (!port_live) begin
       port_state <= PORT_IDLE;
+      ack_held <= 1'b0;
       reg_rdata <= '0;
     end else begin
       port_state <= port_next;
+      ack_held <= ack_next;
       reg_rdata <= rdata_next;
     end
   end
 
-  // Clear reg_ack as the port reset asserts, so that it never rises at an
-  // edge inside the reset, while the rest of the port waits for port_live.
-  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
-    if (!reg_reset_n) begin
-      reg_ack <= 1'b0;
-    end else if (!port_live) begin
-      reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= ack_next;
-    end
-  end
+  // Mask the acknowledge with both reset copies, so that it falls as the
+  // port reset asserts and never rises at an edge inside the reset. The
+  // handshake only sees the reset once port_live falls, and port_live
+  // rises only after ack_held has been cleared.
+  assign reg_ack = ack_held && reg_reset_n && port_live;
 
   // take the transfer as the request is seen
   always_ff @(posedge clk_reg) begin
@@ -184,12 +181,13 @@ module reg_port (
     end
   end
 
-  // The crossing reads only flip-flops of the master side, never the port
-  // reset, and runs its handshake to the end whatever the master does. A
-  // write stays owed until the master has seen its reg_ack. A waiting
-  // transfer that is the same write takes over its result instead of
-  // running again, which is how a write repeated after a port reset runs
-  // once. A read is never taken over, so a repeated read is read afresh.
+  // The crossing reads the master side's registers and reg_ack as the
+  // master sees it, and runs its handshake to the end whatever the master
+  // does. A write stays owed until the master has seen its reg_ack. A
+  // waiting transfer that is the same write takes over its result instead
+  // of running again, which is how a write repeated after a port reset
+  // runs once. A read is never taken over, so a repeated read is read
+  // afresh.
   assign same = owed && hold_write && req_write && hold_word == req_word && hold_wdata == req_wdata;
   assign launch = port_state == PORT_WAIT && !attached && !same && !request && !ack_seen;
 

@@ -45,7 +45,7 @@ run_version() {
 
   (
     delay_task "$dir/reg_port.v" set_state_delay '^\\port_state\[[0-9]+\]\$' || exit 1
-    delay_task "$dir/reg_port.v" set_ack_delay '^\\reg_ack\$' || exit 1
+    delay_task "$dir/reg_port.v" set_ack_delay '^\\(reg_ack|ack_held)\$' || exit 1
     delay_task "$dir/reg_port.v" set_data_delay '^\\reg_rdata\[[0-9]+\]\$' || exit 1
     delay_task "$dir/reg_port.v" set_crossing_delay '^\\u_(request|ack)_sync\.first\$' || exit 1
   ) > "$dir/delay_table.vh" || { say "$version: a delay class matches no flip-flop"; return 2; }
