@@ -21,16 +21,16 @@ encap_table,bench_fetch_mpps,1194.2
 encap_table,bench_mbist_cycles,13397
 encap_table,bench_resolve_latency,4
 encap_table,bench_resolve_mpps,1197.6
-encap_table,cell_area_um2,3064.07
+encap_table,cell_area_um2,3069.13
 encap_table,core_area_um2,157013
 encap_table,die_area_um2,159163
-encap_table,excepted_endpoints,888
-encap_table,exceptions,11
-encap_table,hold_slack_ns,0.007543
+encap_table,excepted_endpoints,893
+encap_table,exceptions,12
+encap_table,hold_slack_ns,0.00381
 encap_table,max_delays_ns,5.833
 encap_table,period_ns,0.833
-encap_table,power_mw,316.731
-encap_table,setup_slack_ns,0.043732
-encap_table,synth_cells,10791
-encap_table,timed_endpoints,36693
-encap_table,wire_length_um,297790
+encap_table,power_mw,316.842
+encap_table,setup_slack_ns,0.036372
+encap_table,synth_cells,10793
+encap_table,timed_endpoints,36694
+encap_table,wire_length_um,298198
