@@ -73,12 +73,6 @@ set resets [get_ports {rst_n rst_reg_n}]
 set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets
 
-# rst_reg_n masks reg_ack at once, without a clock, as the interface
-# gives. In the test modes the reset synchronizer's bypass makes this a
-# path from pin to pin, which has no clock to be timed against, and the
-# tester holds rst_reg_n steady.
-set_false_path -from [get_ports rst_reg_n] -to [get_ports reg_ack]
-
 # The register port crosses between clk and clk_reg through two-flop
 # synchronizers on the request and acknowledge, with address, data and read
 # data held stable meanwhile. Each crossing is bounded by one core period,

@@ -166,11 +166,11 @@ module reg_port (
     end
   end
 
-  // Mask the acknowledge with both reset copies, so that it falls as the
-  // port reset asserts and never rises at an edge inside the reset. The
-  // handshake only sees the reset once port_live falls, and port_live
-  // rises only after ack_held has been cleared.
-  assign reg_ack = ack_held && reg_reset_n && port_live;
+  // reg_ack is the acknowledge register itself, so it changes only at
+  // clk_reg rising edges, in a port reset too, and the master and owed
+  // sample the same value at each edge. It falls with the rest of the
+  // handshake once port_live falls.
+  assign reg_ack = ack_held;
 
   // take the transfer as the request is seen
   always_ff @(posedge clk_reg) begin
@@ -181,8 +181,8 @@ module reg_port (
     end
   end
 
-  // The crossing reads the master side's registers and reg_ack as the
-  // master sees it, and runs its handshake to the end whatever the master
+  // The crossing reads the master side's registers and reg_ack, which the
+  // master samples at the same edges, and runs its handshake to the end whatever the master
   // does. A write stays owed until the master has seen its reg_ack. A
   // waiting transfer that is the same write takes over its result instead
   // of running again, which is how a write repeated after a port reset
