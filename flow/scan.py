@@ -127,7 +127,10 @@ def first_stages(block, domain_of):
     """Registers whose D comes from a register of another clock through
     repeaters, or from a reset synchronizer's output, and whose output
     reaches the D pin of one register of their own clock and nothing else.
-    The path to the second stage may pass a reset gate. A synchronizer's
+    Behind a reset synchronizer's output, the second stage may come in
+    several copies, for loads far apart: the output then reaches only D
+    pins of registers of its own clock. The path to the second stage may
+    pass a reset gate. A synchronizer's
     first stage samples at every edge of its clock, so a register behind a
     clock gate loads held data when its enable says the data is stable and
     stays a scan flop. Held data captured across the crossing feeds logic,
@@ -144,8 +147,9 @@ def first_stages(block, domain_of):
         if not foreign and not reset_copy(block, data.getNet()):
             continue
         loads = register_loads(output_term(inst).getNet(), domain_of)
-        if len(loads) == 1 and loads[0] is not None and loads[0].getMTerm().getName() == "D" \
-                and domain_of.get(loads[0].getInst().getName()) == domain_of[inst.getName()]:
+        seconds = [load for load in loads if load is not None and load.getMTerm().getName() == "D"
+                   and domain_of.get(load.getInst().getName()) == domain_of[inst.getName()]]
+        if seconds and len(seconds) == len(loads) and (len(loads) == 1 or not foreign):
             names.add(inst.getName())
     return names
 

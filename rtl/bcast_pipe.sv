@@ -42,10 +42,9 @@ module bcast_pipe (
   output logic [9:0]   mbist_fail
 );
 
-  // register the slice reset
-  always_ff @(posedge clk) begin
-    slice_rst_n <= rst_n_in;
-  end
+  // The slice reset comes registered, from the core reset synchronizer's
+  // copy for this slice.
+  assign slice_rst_n = rst_n_in;
 
   // register control, reset with the slice
   always_ff @(posedge clk) begin

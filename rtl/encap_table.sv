@@ -84,7 +84,7 @@ module encap_table (
 
   // core reset
   logic                    core_reset_sync_n;
-  logic                    core_reset_stage_n;
+  logic [4:0]              core_reset_copy_n;
   logic                    core_rst_n;
 
   // slice boundary
@@ -228,15 +228,20 @@ module encap_table (
     .rst_n_out (core_reset_sync_n)
   );
 
-  // The top units get their reset through as many registers as the slices,
-  // whose last stage sits in each bcast_pipe.
-  always_ff @(posedge clk) begin
-    core_reset_stage_n <= core_reset_sync_n;
-  end
+  // The synchronizer's output asserts asynchronously, so it passes two more
+  // flip-flops before any logic reads it. The second stage has a copy for
+  // the top units and one for each slice, which its bcast_pipe passes on,
+  // so the top units and all four slices take the reset at the same edge.
+  sync_2ff #(
+    .COPIES (5)
+  ) u_core_reset_stage (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_reset_sync_n),
+    .q     (core_reset_copy_n)
+  );
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_stage_n;
-  end
+  assign core_rst_n = core_reset_copy_n[4];
 
   // register port
   reg_port u_reg_port (
@@ -512,7 +517,7 @@ module encap_table (
   for (genvar slice = 0; slice < 4; slice++) begin : g_pipe
     bcast_pipe u_bcast_pipe (
       .clk                   (clk),
-      .rst_n_in              (core_reset_stage_n),
+      .rst_n_in              (core_reset_copy_n[slice]),
       .bcast_valid_in        (bcast_valid),
       .bcast_kind_in         (bcast_kind),
       .bcast_addr_in         (bcast_addr),

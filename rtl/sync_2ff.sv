@@ -1,12 +1,13 @@
 // Two-flop synchronizer
 
 module sync_2ff #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int COPIES = 1
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
+  output logic [COPIES*WIDTH-1:0] q
 );
 
   logic [WIDTH-1:0] first;
@@ -16,11 +17,17 @@ module sync_2ff #(
     first <= d;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      q <= '0;
-    end else begin
-      q <= first;
+  // The second stage comes in COPIES equal copies, for loads far apart, each
+  // placed beside its own loads. Every copy takes the first stage at the
+  // same edge. keep stops synthesis from merging the copies into one.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_second
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        q[copy*WIDTH +: WIDTH] <= '0;
+      end else begin
+        q[copy*WIDTH +: WIDTH] <= first;
+      end
     end
   end
 

@@ -65,8 +65,8 @@ reason = "The register port reset asserts asynchronously and is released through
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "rst_reg_n"]
-to = ["core_reset_stage_n", "u_reg_port.u_core_live_sync.first", "u_reg_port.u_port_live_sync.first", "u_reg_port.owed"]
-reason = "In shift, test_mode bypasses the reset synchronizers, so the scan tester drives both resets as data into the first stages that take the reset copies, and rst_reg_n into owed through the mask on reg_ack, and holds them steady around every capture edge as it does its other scan inputs. With scan_en timed in shift, the capture paths through these registers' D pins are searched there."
+to = ["u_core_reset_stage.first", "u_reg_port.u_core_live_sync.first", "u_reg_port.u_port_live_sync.first"]
+reason = "In shift, test_mode bypasses the reset synchronizers, so the scan tester drives both resets as data into the first stages that take the reset copies, and holds them steady around every capture edge as it does its other scan inputs. With scan_en timed in shift, the capture paths through these registers' D pins are searched there."
 
 [[crossing]]
 scheme = "synchroniser"
