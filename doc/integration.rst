@@ -140,14 +140,17 @@ flight. The register port keeps answering on its ``clk_reg`` side and
 recovers without ``rst_reg_n``, and a transfer that meets the reset is
 answered as the Core reset section of the interface description gives.
 ``rst_reg_n`` resets only the ``clk_reg`` side of the register port, and
-the pipes keep running. ``reg_ack`` falls as soon as ``rst_reg_n`` falls, so
-a transfer is complete only if the chip's register master saw ``reg_ack``
-high at a ``clk_reg`` rising edge. The master must repeat any other
-transfer it had in progress, as the Register port reset section of the
-interface description gives.
+the pipes keep running. ``reg_ack`` changes only at ``clk_reg`` rising
+edges, also in the reset, and may still rise at the first four of them
+after the assertion. A transfer is complete when the chip's register
+master sees ``reg_ack`` high at a ``clk_reg`` rising edge after raising
+``reg_req``, whether ``rst_reg_n`` is high or low at that edge, so the
+master must keep sampling ``reg_ack`` for four edges after it asserts the
+reset. It must repeat any other transfer it had in progress, as the
+Register port reset section of the interface description gives.
 
-Keep ``clk`` running while ``rst_n`` is released, and ``clk_reg`` while
-``rst_reg_n`` is released, because each release passes synchronizer
+Keep ``clk`` running while ``rst_n`` is asserted and released, and
+``clk_reg`` while ``rst_reg_n`` is, because each reset passes synchronizer
 stages of its own clock. In the test modes ``test_mode`` bypasses the
 synchronizers, so both resets act directly.
 

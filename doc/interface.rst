@@ -140,9 +140,12 @@ The port uses a four-phase handshake in the ``clk_reg`` domain. The master
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and
 holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and the port
 lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
-With ``clk_reg`` at 4 ns and ``clk`` at 833 ps, ``reg_ack`` rises at the
-seventh ``clk_reg`` rising edge after ``reg_req`` rises, and falls at the
-first ``clk_reg`` rising edge after ``reg_req`` falls.
+``reg_ack`` and ``reg_rdata`` come from flip-flops clocked by ``clk_reg``
+and change only after its rising edges. With ``clk_reg`` at 4 ns and
+``clk`` at 833 ps, the port sets ``reg_ack`` at the seventh ``clk_reg``
+rising edge after ``reg_req`` rises, so the master sees it high from the
+eighth, and clears it at the first ``clk_reg`` rising edge after
+``reg_req`` falls.
 
 Slice ports
 -----------
@@ -390,36 +393,33 @@ needs ``rst_reg_n`` to recover.
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` resets only the ``clk_reg`` side of the register port, and
-is caught asynchronously by a reset synchronizer. ``reg_ack`` falls as soon
-as ``rst_reg_n`` falls, without waiting for a ``clk_reg`` edge, and stays
-low until the port takes requests again, so it is never high at a rising
-edge at which ``rst_reg_n`` is low. At power-up it is low once ``rst_reg_n``
-is asserted. The rest of the port takes the reset through two more
-flip-flops, at the third or fourth ``clk_reg`` rising edge after the
-assertion, and until then may go on with a request that is still high. It
-ignores ``reg_req`` from then until the fifth ``clk_reg`` rising edge after
-the release. From that edge on, a request that is high starts a transfer.
+``rst_reg_n`` resets only the ``clk_reg`` side of the register port. It
+is caught asynchronously by a reset synchronizer and passes two more
+flip-flops, so the port takes the reset at the third or fourth ``clk_reg``
+rising edge after the assertion. Until then it may go on with a request
+that is still high, and may raise ``reg_ack``. It ignores ``reg_req`` from
+then until the fifth ``clk_reg`` rising edge after the release. From that
+edge on, a request that is high starts a transfer.
 
-A transfer is complete when the master sees ``reg_ack`` high at a
-``clk_reg`` rising edge. The master must repeat any other transfer that was
-in progress as its first transfer after the release, with the same
-address, direction and data. An abandoned write may already have taken
-effect. Its repeat is then not executed again but is acknowledged once the
-abandoned write has finished, so every write takes effect exactly once and
-any error it raised is in ERROR. A read is executed again. If the first
-transfer after the release is not that repeat, it waits until the
-abandoned transfer has finished in the core, which may then have taken
-effect. A command or memory test already started runs to its end.
+``reg_ack`` changes only at ``clk_reg`` rising edges during a port reset
+too, so the port and the master take the same value at every edge. A
+transfer is complete when the master sees ``reg_ack`` high at a
+``clk_reg`` rising edge after raising ``reg_req`` for it, whether
+``rst_reg_n`` is high or low at that edge, and ``reg_rdata`` then holds
+the read data. The master must therefore keep sampling ``reg_ack`` until
+the fifth rising edge after the assertion, from which ``reg_ack`` is low
+until the port takes requests again. At power-up, ``reg_ack`` is low from
+the fifth ``clk_reg`` rising edge after ``rst_reg_n`` is asserted.
 
-Note that the port decides whether the master has seen an acknowledge from
-``reg_ack`` inside the block, at the same edge as the master. When
-``rst_reg_n`` falls less than its delay to the ``reg_ack`` pin before a
-rising edge at which ``reg_ack`` has been high, the two may take different
-values at that edge. A write acknowledged this way may then be executed
-again by its repeat, or a new write identical to it may be taken for its
-repeat. Where this matters, assert ``rst_reg_n`` only while ``reg_ack`` is
-low.
+The master must repeat any other transfer that was in progress as its
+first transfer after the release, with the same address, direction and
+data. An abandoned write may already have taken effect. Its repeat is then
+not executed again but is acknowledged once the abandoned write has
+finished, so every write takes effect exactly once and any error it raised
+is in ERROR. A read is executed again. If the first transfer after the
+release is not that repeat, it waits until the abandoned transfer has
+finished in the core, which may then have taken effect. A command or
+memory test already started runs to its end.
 
 Memory test
 -----------

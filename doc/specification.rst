@@ -475,8 +475,10 @@ Initialization
 --------------
 
 Core reset is asserted asynchronously and released through a two-stage
-synchronizer at the top, then passed to each slice through registers of
-equal depth as a synchronous reset. After it is released:
+reset synchronizer at the top. A ``sync_2ff`` then brings it into the
+logic as a synchronous reset. Its second stage has one copy for the top
+units and one for each slice, so the top and all four slices take the
+reset at the same edge. After it is released:
 
 1. Each slice writes zero into all 256 rows of both descriptor macros.
 2. The top clears the master copy, marks all 2,048 slabs free, empties the
@@ -508,11 +510,13 @@ after it has seen the request line low once since its reset, so a request
 pending across the reset is never executed.
 
 Register port reset (``rst_reg_n``) alone resets the ``clk_reg`` side of
-the handshake only. ``reg_ack`` falls as soon as ``rst_reg_n`` falls, and
-requests are ignored from the third or fourth ``clk_reg`` edge after the
-assertion until the fifth ``clk_reg`` edge after the release. The crossing
-into the core finishes a transfer in progress, and the master repeats it
-after the release. A repeated write takes effect once and a repeated read
+the handshake only, at the third or fourth ``clk_reg`` edge after the
+assertion, and requests are ignored from then until the fifth ``clk_reg``
+edge after the release. ``reg_ack`` changes only at ``clk_reg`` edges, so
+the port and the master agree at every edge on whether a transfer was
+acknowledged, in the reset too. The crossing into the core finishes a
+transfer in progress, and the master repeats it after the release unless
+it saw it acknowledged. A repeated write takes effect once and a repeated read
 is read again, as the Register port reset section of the interface
 description gives. A command or memory test that has started runs to its
 end, and every core register keeps its value.
