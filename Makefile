@@ -55,6 +55,8 @@ test:
 	@echo "test: early sign-off of the top"
 	$(MAKE) --no-print-directory top_synth THREADS=$(THREADS)
 	signoff run signoff/encap_table.toml --early $(BUILD)/encap_table/1_synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_table_early
+	@echo "test: every synchronizer first stage of the top is in a sync_2ff, and the top of 49183fb fails"
+	$(MAKE) --no-print-directory sync_wrappers sync_wrappers_fails THREADS=$(THREADS)
 
 # Feed the floorplan check a chain file whose first two flops are swapped,
 # and pass only when it fails.

@@ -110,3 +110,38 @@ checks_fail: check_scan_fails check_xprop_fails check_test_mux_fails check_vt_fa
 
 .PHONY: check_scan check_xprop check_test_mux check_vt check_top_floorplan checks
 .PHONY: check_scan_fails check_xprop_fails check_test_mux_fails check_vt_fails check_top_floorplan_fails checks_fail
+
+# Synchronizer first stages of the synthesized top, each in a sync_2ff. The
+# slice is a black box there, so it is linked as a stand-in LEF made from
+# its ports.
+SYNC_DIR = $(CHECK_DIR)/sync_wrappers
+SYNC_PORTS = $(SYNC_DIR)/$(SLICE_TOP)_ports.json
+SYNC_RUN = FLOW_TECH_LEF=$(KIT_TECH_LEF) FLOW_CELL_LEFS="$(KIT_CELL_LEFS)" \
+  FLOW_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" FLOW_LIBS="$(KIT_LIBS_SS) $(call macro_libs,$(TOP_MACROS))" \
+  $(CHECK_PYTHON) scripts/check_sync_wrappers.py --top $(TOP_DESIGN) --block $(SLICE_TOP):$(SYNC_PORTS) --work $(SYNC_DIR)
+
+$(SYNC_PORTS): $(SLICE_RTL) flow/cells/clock_gate.v
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib $(call macro_libs,$(SLICE_MACROS)); \
+	  read_slang -D SYNTHESIS --top $(SLICE_TOP) --blackboxed-module $(SLICE_TOP) --ignore-assertions $^; \
+	  write_json $@"
+
+sync_wrappers: $(CHECK_TOP_DIR)/1_synth.v $(SYNC_PORTS)
+	@$(SYNC_RUN) --netlist $< 2>&1 | $(CHECK_QUIET); \
+	exit $${PIPESTATUS[0]}
+
+# The top of 49183fb, whose core reset passed a plain flip-flop
+# (core_reset_stage_n) before its sync_2ff existed, synthesized as the flow
+# does in a build folder of its own.
+SYNC_OLD_BUILD = $(SYNC_DIR)/49183fb
+SYNC_OLD_RTL = $(filter-out rtl/encap_table.sv rtl/bcast_pipe.sv rtl/sync_2ff.sv,$(TOP_RTL)) \
+  $(addprefix tests/sync_wrappers/,encap_table_49183fb.sv bcast_pipe_49183fb.sv sync_2ff_49183fb.sv)
+sync_wrappers_fails: $(SYNC_PORTS)
+	@mkdir -p $(SYNC_OLD_BUILD)
+	@echo "sync_wrappers_fails: synthesis of the top of 49183fb, log in $(SYNC_OLD_BUILD)/synth.log"
+	@$(MAKE) --no-print-directory top_synth BUILD=$(SYNC_OLD_BUILD) TOP_RTL="$(SYNC_OLD_RTL)" > $(SYNC_OLD_BUILD)/synth.log 2>&1 \
+	  || { tail -n 5 $(SYNC_OLD_BUILD)/synth.log; echo "sync_wrappers_fails: synthesis failed"; exit 1; }
+	@grep -E '^(cells|flops) ' $(SYNC_OLD_BUILD)/encap_table/reports/1_synth_cells.txt
+	$(call expect_failure,sync_wrappers,$(SYNC_RUN) --netlist $(SYNC_OLD_BUILD)/encap_table/1_synth.v --work $(SYNC_OLD_BUILD),^sync wrappers: outside a sync_2ff: core_reset_stage_n$$)
+
+.PHONY: sync_wrappers sync_wrappers_fails
