@@ -49,8 +49,8 @@ unit: $(UNIT_SIM)
 	grep -v '^- ' $(TB_BUILD)/unit.log; \
 	[ "$$(grep -v '^- ' $(TB_BUILD)/unit.log | tail -n 1)" = "UNIT PASS" ]
 
-# Register port netlist with crossing and reset delays. The earlier port,
-# kept in tests/reg_port, must fail it.
+# Register port netlist with crossing, reset and reg_ack pin delays. The
+# three earlier ports kept in tests/reg_port must each fail it.
 reg_port_delays:
 	@tests/reg_port/run_delays.sh $(TB_BUILD)/reg_port_delays
 

@@ -1,6 +1,8 @@
 // Register port netlist with crossing and reset delays
 
-`timescale 1ns/1ps
+// Keep 100 fs precision, so that a pin delay such as 275.5 ps is taken
+// exactly rather than rounded to a whole picosecond.
+`timescale 1ns/100fs
 
 module reg_port_delay_tb;
 
@@ -18,13 +20,14 @@ module reg_port_delay_tb;
   localparam int HANG_LIMIT = 3000;
   localparam int CORE_RESET_EDGES = 4;
   localparam int RECOVERY_READS = 40;
+  localparam int NEW_COMMAND_CYCLES = 8;
 
   // words read
   localparam logic [13:0] WORD_X = 14'h0123;
   localparam logic [13:0] WORD_Y = 14'h0456;
   localparam logic [13:0] WORD_CHECK = 14'h0789;
-  localparam logic [13:0] WORD_COMMAND = 14'h0010;
-  localparam logic [13:0] WORD_DESC = 14'h0014;
+  localparam logic [13:0] WORD_COMMAND = 14'h0003;
+  localparam logic [13:0] WORD_DESC = 14'h0007;
 
   // sweeps
   localparam int CLK_PHASES = 17;
@@ -33,6 +36,7 @@ module reg_port_delay_tb;
   localparam int LEADS = 12;
   localparam int ACK_PHASES = 4;
   localparam int ACK_LEADS = 8;
+  localparam int PIN_LEADS = 8;
 
   // outcomes
   localparam int GOOD = 0;
@@ -42,7 +46,6 @@ module reg_port_delay_tb;
   localparam int LATE = 4;
   localparam int STUCK = 5;
   localparam int TWICE = 6;
-  localparam int IN_RESET = 7;
 
   logic clk_reg;
   logic clk;
@@ -239,6 +242,62 @@ module reg_port_delay_tb;
     finish_transfer(ACK_LIMIT, read_data, ok);
   endtask
 
+  // reg_ack and reg_rdata at the master's pins, each a transport delay
+  // pin_delay behind the port's output
+  real pin_delay = 0.0;
+  logic ack_pin;
+  logic [31:0] rdata_pin;
+
+  always @(reg_ack) begin
+    ack_pin <= #(pin_delay) reg_ack;
+  end
+
+  always @(reg_rdata) begin
+    rdata_pin <= #(pin_delay) reg_rdata;
+  end
+
+  // Completes a raised transfer as a master that samples its pins at
+  // clk_reg rising edges: the first edge with reg_ack high acknowledges it,
+  // with that edge's read data, and reg_req falls at the next falling edge.
+  // edges counts the rising edges up to the acknowledge, and ok is clear
+  // when reg_ack did not rise or did not fall within the limit.
+  task complete_transfer(input int limit, output logic [31:0] read_data, output int edges, output bit ok);
+    logic seen;
+    int waited;
+    seen = 1'b0;
+    edges = 0;
+    while (!seen && edges < limit) begin
+      @(posedge clk_reg);
+      seen = ack_pin === 1'b1;
+      read_data = rdata_pin;
+      edges++;
+    end
+    ok = seen;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    while (seen && waited < limit) begin
+      @(posedge clk_reg);
+      seen = ack_pin !== 1'b0;
+      waited++;
+    end
+    ok = ok && !seen;
+  endtask
+
+  // While watching is set, the master takes the first clk_reg rising edge
+  // with reg_ack high at its pin as the acknowledge of the transfer it has
+  // raised, whatever rst_reg_n is. Tasks read the result at falling edges.
+  bit watching;
+  bit acknowledged;
+  logic [31:0] acknowledged_data;
+
+  always @(posedge clk_reg) begin
+    if (watching && !acknowledged && ack_pin === 1'b1) begin
+      acknowledged = 1'b1;
+      acknowledged_data = rdata_pin;
+    end
+  end
+
   // Resets both sides, waits for the core and reads one word. Returns
   // whether that read was answered correctly.
   task restart(output bit ready);
@@ -386,22 +445,29 @@ module reg_port_delay_tb;
   // A first run finds the clk_reg rising edge that raises reg_ack. A second
   // run, identical up to then, asserts rst_reg_n lead ns before that edge
   // for one and a half clk_reg cycles, and the master lowers reg_req at the
-  // assertion. It has not seen reg_ack high, so it repeats the transfer as
-  // its first one after the release. reg_ack must be low at every rising
-  // edge while rst_reg_n is low, the write must reach the register block
-  // exactly once and the read must return the register's value.
+  // assertion. An acknowledge that the master sees inside the reset
+  // completes the transfer, and otherwise the master repeats it as its
+  // first transfer after the release. The write must reach the register
+  // block exactly once, the read must return the register's value, and a
+  // read after the release must be served.
   int edge_faults [8];
+  int edge_acks_in_reset;
 
   task ack_edge_case(input bit write, input real phase, input real lead, output int outcome);
     logic [31:0] data;
+    logic [31:0] check_data;
     bit ready;
     bit ok;
+    bit check_ok;
     realtime start;
     int rise_edge;
-    int writes_before;
-    int acks_in_reset;
+    int writes;
+    int edges;
     int waited;
+    string kind;
+    string when;
     outcome = GOOD;
+    kind = write ? "write" : "read";
 
     // first run
     restart(ready);
@@ -415,7 +481,8 @@ module reg_port_delay_tb;
     end
     if (!reg_ack || !ready) begin
       outcome = HUNG;
-      report($sformatf("%0s, clk phase %0.3f ns: no reg_ack without a reset", write ? "write" : "read", phase));
+      edge_faults[HUNG]++;
+      report($sformatf("%0s, clk phase %0.3f ns: no reg_ack without a reset", kind, phase));
       return;
     end
     rise_edge = $rtoi(($realtime - start - REG_PERIOD / 2.0) / REG_PERIOD + 0.5) + 1;
@@ -424,59 +491,169 @@ module reg_port_delay_tb;
     // second run, cut by the reset
     restart(ready);
     align_clk(phase);
-    writes_before = command_writes;
+    writes = command_writes;
     raise_transfer(write);
+    acknowledged = 1'b0;
+    watching = 1'b1;
     start = $realtime;
     #(start + REG_PERIOD / 2.0 + REG_PERIOD * (rise_edge - 1) - lead - $realtime);
     rst_reg_n = 1'b0;
     reg_req = 1'b0;
-    fork
-      begin
-        #(1.5 * REG_PERIOD);
-        rst_reg_n = 1'b1;
-      end
-    join_none
-    acks_in_reset = 0;
-    while (!rst_reg_n) begin
-      @(posedge clk_reg);
-      if (!rst_reg_n && reg_ack) begin
-        acks_in_reset++;
-      end
+    #(1.5 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+    @(negedge clk_reg);
+    watching = 1'b0;
+    ok = 1'b1;
+    data = acknowledged_data;
+    when = "in reset";
+    if (acknowledged) begin
+      edge_acks_in_reset++;
     end
 
     // the repeat, as the first transfer after the release
+    if (!acknowledged) begin
+      reg_write = write;
+      reg_req = 1'b1;
+      complete_transfer(ACK_LIMIT, data, edges, ok);
+      when = "by its repeat";
+    end
+
+    // a read after the release
     @(negedge clk_reg);
-    reg_write = write;
-    reg_req = 1'b1;
-    finish_transfer(ACK_LIMIT, data, ok);
+    raise_read(WORD_CHECK);
+    complete_transfer(ACK_LIMIT, check_data, edges, check_ok);
     repeat (20) @(negedge clk_reg);
+    writes = command_writes - writes;
 
     // each fault is counted, and the case takes the first
-    if (acks_in_reset != 0) begin
-      outcome = IN_RESET;
-      edge_faults[IN_RESET]++;
-      report($sformatf("%0s, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: reg_ack high at %0d rising edges in reset",
-                       write ? "write" : "read", lead * 1000.0, rise_edge, phase, acks_in_reset));
-    end
     if (!ok) begin
-      outcome = outcome == GOOD ? HUNG : outcome;
+      outcome = HUNG;
       edge_faults[HUNG]++;
       report($sformatf("%0s, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: the repeat was not acknowledged",
-                       write ? "write" : "read", lead * 1000.0, rise_edge, phase));
+                       kind, lead * 1000.0, rise_edge, phase));
     end
-    if (write && command_writes - writes_before != 1) begin
+    if (write && writes != 1) begin
       outcome = outcome == GOOD ? TWICE : outcome;
       edge_faults[TWICE]++;
-      report($sformatf("write, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: COMMAND written %0d times",
-                       lead * 1000.0, rise_edge, phase, command_writes - writes_before));
+      report($sformatf("write, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: acknowledged %0s, COMMAND written %0d times",
+                       lead * 1000.0, rise_edge, phase, when, writes));
     end
     if (!write && ok && data != word_value(WORD_DESC)) begin
       outcome = outcome == GOOD ? WRONG : outcome;
       edge_faults[WRONG]++;
-      report($sformatf("read, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: repeat read 0x%08h",
-                       lead * 1000.0, rise_edge, phase, data));
+      report($sformatf("read, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: acknowledged %0s with 0x%08h",
+                       lead * 1000.0, rise_edge, phase, when, data));
+    end
+    if (!check_ok || check_data != word_value(WORD_CHECK)) begin
+      outcome = outcome == GOOD ? STUCK : outcome;
+      edge_faults[STUCK]++;
+      report($sformatf("%0s, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: the next read gave 0x%08h, ok %b",
+                       kind, lead * 1000.0, rise_edge, phase, check_data, check_ok));
     end
   endtask
+
+  // ------------------------------------------------------------------
+  // port reset against the acknowledge at the master's pin
+
+  // A first run finds the clk_reg rising edge at which the master first sees
+  // reg_ack high at its pin for a write of 1 to COMMAND. A second run
+  // asserts rst_reg_n lead ns before that edge for one and a half clk_reg
+  // cycles, and the master lowers reg_req at the assertion. The master
+  // repeats the write after the release only when it saw no acknowledge,
+  // and eight clk_reg cycles after the release it writes COMMAND = 1 again
+  // as a new command. The register block must execute exactly two COMMAND
+  // writes. Every failing case is printed.
+  int pin_writes [4];
+  int pin_acks;
+  int pin_hung;
+
+  task ack_pin_case(input real phase, input real lead, output bit good);
+    logic [31:0] data;
+    bit ready;
+    bit ok;
+    bit repeat_ok;
+    bit command_ok;
+    int seen_edge;
+    int edges;
+    int writes;
+    realtime released;
+    realtime start;
+    good = 1'b0;
+
+    // first run
+    restart(ready);
+    align_clk(phase);
+    raise_transfer(1'b1);
+    complete_transfer(ACK_LIMIT, data, seen_edge, ok);
+    if (!ready || !ok) begin
+      pin_hung++;
+      errors++;
+      $display("reg_port_delays: ack pin, reg_ack pin +%0g ps, clk phase %0.3f ns: no reg_ack without a reset",
+               pin_delay * 1000.0, phase);
+      return;
+    end
+
+    // second run, cut by the reset
+    restart(ready);
+    align_clk(phase);
+    writes = command_writes;
+    raise_transfer(1'b1);
+    acknowledged = 1'b0;
+    watching = 1'b1;
+    start = $realtime;
+    #(start + REG_PERIOD / 2.0 + REG_PERIOD * (seen_edge - 1) - lead - $realtime);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    #(1.5 * REG_PERIOD);
+    rst_reg_n = 1'b1;
+    released = $realtime;
+    @(negedge clk_reg);
+    watching = 1'b0;
+
+    // the repeat, only without an acknowledge
+    repeat_ok = 1'b1;
+    if (!acknowledged) begin
+      reg_req = 1'b1;
+      complete_transfer(ACK_LIMIT, data, edges, repeat_ok);
+    end
+
+    // the new command
+    while ($realtime < released + NEW_COMMAND_CYCLES * REG_PERIOD) begin
+      @(negedge clk_reg);
+    end
+    raise_transfer(1'b1);
+    complete_transfer(ACK_LIMIT, data, edges, command_ok);
+    repeat (20) @(negedge clk_reg);
+    writes = command_writes - writes;
+
+    pin_writes[writes > 3 ? 3 : writes]++;
+    pin_acks += acknowledged ? 1 : 0;
+    if (!ready || !repeat_ok || !command_ok) begin
+      pin_hung++;
+    end
+    good = ready && repeat_ok && command_ok && writes == 2;
+    if (!good) begin
+      errors++;
+      $display("reg_port_delays: ack pin, reg_ack pin +%0g ps, rst_reg_n %0.0f ps before rising edge %0d, clk phase %0.3f ns: %0s, COMMAND writes executed %0d, expected 2, repeat ok %b, new command ok %b",
+               pin_delay * 1000.0, lead * 1000.0, seen_edge, phase,
+               acknowledged ? "acknowledged in reset" : "repeated", writes, repeat_ok, command_ok);
+    end
+  endtask
+
+  // digits with at most one point
+  function automatic bit plain_number(input string text);
+    int points;
+    points = 0;
+    plain_number = text.len() > 0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (text[index] == ".") begin
+        points++;
+      end else if (text[index] < "0" || text[index] > "9") begin
+        plain_number = 1'b0;
+      end
+    end
+    plain_number = plain_number && points <= 1;
+  endfunction
 
   // ------------------------------------------------------------------
   // sweeps
@@ -488,6 +665,14 @@ module reg_port_delay_tb;
     int port_failed;
     int edge_failed;
     int edge_counts [8];
+    int pin_failed;
+    int pin_cases;
+    int delay_failed;
+    int start;
+    bit good;
+    real value;
+    real pin_delays [$];
+    string pin_text;
     real patterns [2][2];
     real spreads [3][2];
     real crossing_delay;
@@ -565,6 +750,7 @@ module reg_port_delay_tb;
           edge_counts[index] = 0;
           edge_faults[index] = 0;
         end
+        edge_acks_in_reset = 0;
         for (int phase = 0; phase < ACK_PHASES; phase++) begin
           for (int lead = 1; lead <= ACK_LEADS; lead++) begin
             ack_edge_case(write[0], 0.013 + 0.2 * phase, 0.005 * lead, outcome);
@@ -572,9 +758,10 @@ module reg_port_delay_tb;
           end
         end
         edge_failed += ACK_PHASES * ACK_LEADS - edge_counts[GOOD];
-        $display("reg_port_delays: ack edge reset, %0s, port_state and reg_rdata +%0.0f ps, reg_ack +%0.0f ps: %0d of %0d with reg_ack high in reset, %0d run twice, %0d wrong, %0d hung",
+        $display("reg_port_delays: ack edge reset, %0s, port_state and reg_rdata +%0.0f ps, reg_ack +%0.0f ps: %0d of %0d acknowledged in reset, %0d not written once, %0d wrong, %0d hung, %0d with the next read failing",
                  write ? "write" : "read", spreads[spread][0] * 1000.0, spreads[spread][1] * 1000.0,
-                 edge_faults[IN_RESET], ACK_PHASES * ACK_LEADS, edge_faults[TWICE], edge_faults[WRONG], edge_faults[HUNG]);
+                 edge_acks_in_reset, ACK_PHASES * ACK_LEADS, edge_faults[TWICE], edge_faults[WRONG], edge_faults[HUNG],
+                 edge_faults[STUCK]);
       end
     end
     set_state_delay(0.0);
@@ -583,7 +770,58 @@ module reg_port_delay_tb;
     $display("reg_port_delays: ack edge reset %0s, %0d of %0d cases failed", edge_failed == 0 ? "PASS" : "FAIL", edge_failed,
              3 * 2 * ACK_PHASES * ACK_LEADS);
 
-    if (core_failed == 0 && port_failed == 0 && edge_failed == 0 && errors == 0) begin
+    // pin delays in ps, from the run script
+    pin_failed = 0;
+    pin_cases = 0;
+    if (!$value$plusargs("pin_delays_ps=%s", pin_text)) begin
+      pin_text = "";
+    end
+    start = 0;
+    for (int index = 0; index <= pin_text.len(); index++) begin
+      if (index == pin_text.len() || pin_text[index] == ",") begin
+        if (plain_number(pin_text.substr(start, index - 1)) && $sscanf(pin_text.substr(start, index - 1), "%f", value) == 1
+            && value < 1000.0 * REG_PERIOD) begin
+          pin_delays.push_back(value / 1000.0);
+        end else begin
+          pin_failed++;
+          errors++;
+          $display("reg_port_delays: ack pin, pin delay '%0s' of +pin_delays_ps=%0s is not a delay below one clk_reg period",
+                   pin_text.substr(start, index - 1), pin_text);
+        end
+        start = index + 1;
+      end
+    end
+
+    // each pin delay, clk phase and reset lead, without flip-flop delays
+    set_crossing_delay(0.0);
+    foreach (pin_delays[delay]) begin
+      pin_delay = pin_delays[delay];
+      for (int index = 0; index < 4; index++) begin
+        pin_writes[index] = 0;
+      end
+      pin_acks = 0;
+      pin_hung = 0;
+      delay_failed = 0;
+      for (int phase = 0; phase < ACK_PHASES; phase++) begin
+        for (int lead = 0; lead < PIN_LEADS; lead++) begin
+          ack_pin_case(0.013 + 0.2 * phase, 0.025 + 0.05 * lead, good);
+          delay_failed += good ? 0 : 1;
+        end
+      end
+      pin_failed += delay_failed;
+      pin_cases += ACK_PHASES * PIN_LEADS;
+      $display("reg_port_delays: ack pin reset, reg_ack pin +%0g ps: %0d of %0d cases failed, %0d acknowledged in reset, COMMAND executed 0, 1, 2, 3 or more times in %0d, %0d, %0d, %0d, %0d hung",
+               pin_delay * 1000.0, delay_failed, ACK_PHASES * PIN_LEADS, pin_acks,
+               pin_writes[0], pin_writes[1], pin_writes[2], pin_writes[3], pin_hung);
+    end
+    pin_delay = 0.0;
+    if (pin_cases == 0) begin
+      pin_failed++;
+      $display("reg_port_delays: ack pin, no pin delay given");
+    end
+    $display("reg_port_delays: ack pin reset %0s, %0d of %0d cases failed", pin_failed == 0 ? "PASS" : "FAIL", pin_failed, pin_cases);
+
+    if (core_failed == 0 && port_failed == 0 && edge_failed == 0 && pin_failed == 0 && errors == 0) begin
       $display("DELAYS PASS");
     end else begin
       $display("DELAYS FAIL");

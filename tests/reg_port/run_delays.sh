@@ -33,6 +33,13 @@ delay_task() {
   echo
 }
 
+# reg_ack pin delays of the ack pin sweep in ps, one a line
+pin_delays_ps=(
+  0      # no delay to the pin
+  275.5  # rst_reg_n to the reg_ack pin at the slow corner, make signoff 14
+)
+pin_delays=$(IFS=,; echo "${pin_delays_ps[*]}")
+
 # synthesize, compile and simulate one version of the port
 run_version() {
   local version=$1 rtl=$2 dir=$work/$1
@@ -54,53 +61,69 @@ run_version() {
   iverilog -g2012 -I "$dir" -s reg_port_delay_tb -o "$dir/sim.vvp" \
     tests/reg_port/generic_cells.v "$dir/reg_port.v" tests/reg_port/reg_port_delay_tb.sv > "$dir/compile.log" 2>&1 \
     || { tail -n 20 "$dir/compile.log"; return 2; }
-  say "$version: simulating, log in $dir/sim.log"
-  timeout 300 vvp -n "$dir/sim.vvp" > "$dir/sim.log" 2>&1
+  say "$version: simulating with reg_ack pin delays $pin_delays ps, log in $dir/sim.log"
+  timeout 300 vvp -n "$dir/sim.vvp" "+pin_delays_ps=$pin_delays" > "$dir/sim.log" 2>&1
   local status=$?
   [ $status -eq 0 ] || { tail -n 5 "$dir/sim.log"; say "$version: vvp exited with $status"; return 2; }
   return 0
 }
 
-# The design must pass. Two earlier versions must fail, which shows that
-# the checks can fail: the oldest hangs on a core reset and returns stale
-# data after a short port reset, and the next raises reg_ack inside a port
-# reset that meets the acknowledging edge, so a repeated write runs twice.
-run_version current rtl/reg_port.sv &
-current=$!
-run_version earlier tests/reg_port/reg_port_a5813a9.sv &
-earlier=$!
-run_version before tests/reg_port/reg_port_fd71ae9.sv &
-before=$!
-wait $current
-current_status=$?
-wait $earlier
-earlier_status=$?
-wait $before
-before_status=$?
+# The design must pass. Three earlier versions must fail, which shows that
+# the checks can fail. a5813a9 hangs on a core reset, returns stale data
+# after a short port reset and runs a repeated write twice. fd71ae9 can
+# raise reg_ack with reg_rdata zero inside a port reset that meets the
+# acknowledging edge. 49183fb drops reg_ack between edges at a port reset,
+# so a master behind the pin delay sees an acknowledge that the port does
+# not count, and a new identical write is taken for its repeat.
+versions=(current a5813a9 fd71ae9 49183fb)
+declare -A sources=(
+  [current]=rtl/reg_port.sv
+  [a5813a9]=tests/reg_port/reg_port_a5813a9.sv
+  [fd71ae9]=tests/reg_port/reg_port_fd71ae9.sv
+  [49183fb]=tests/reg_port/reg_port_49183fb.sv
+)
+declare -A jobs
+for version in "${versions[@]}"; do
+  run_version "$version" "${sources[$version]}" &
+  jobs[$version]=$!
+done
+simulated=1
+for version in "${versions[@]}"; do
+  wait "${jobs[$version]}" || { say "$version: could not be simulated"; simulated=0; }
+done
 
 # summaries, and the first case of each kind that failed
-for version in current earlier before; do
+for version in "${versions[@]}"; do
   log=$work/$version/sim.log
   [ -f "$log" ] || continue
-  grep -E '^reg_port_delays: (core|port|ack edge) reset(,| PASS| FAIL)' "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: /"
-  grep -m 1 -E '^reg_port_delays: rst_n ' "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: first failure: /"
-  grep -m 1 -E '^reg_port_delays: port reset [0-9]' "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: first failure: /"
-  grep -m 1 -E '^reg_port_delays: (write|read), ' "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: first failure: /"
+  grep -E '^reg_port_delays: (core|port|ack edge|ack pin) reset(,| PASS| FAIL)' "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: /"
+  for kind in 'rst_n ' 'port reset [0-9]' '(write|read), ' 'ack pin, '; do
+    grep -m 1 -E "^reg_port_delays: $kind" "$log" | sed "s/^reg_port_delays: /reg_port_delays: $version: first failure: /"
+  done
 done
-[ $current_status -eq 0 ] || fail "current design could not be simulated"
-[ $earlier_status -eq 0 ] || fail "earlier design could not be simulated"
-[ $before_status -eq 0 ] || fail "design of fd71ae9 could not be simulated"
+[ $simulated -eq 1 ] || fail "a version could not be simulated"
 
-current_verdict=$(grep -E '^DELAYS (PASS|FAIL)$' "$work/current/sim.log" | tail -n 1)
-earlier_verdict=$(grep -E '^DELAYS (PASS|FAIL)$' "$work/earlier/sim.log" | tail -n 1)
-before_verdict=$(grep -E '^DELAYS (PASS|FAIL)$' "$work/before/sim.log" | tail -n 1)
-say "current design: ${current_verdict:-no verdict}"
-say "earlier design: ${earlier_verdict:-no verdict}, expected DELAYS FAIL"
-say "design of fd71ae9: ${before_verdict:-no verdict}, expected DELAYS FAIL"
-[ "$current_verdict" = "DELAYS PASS" ] || fail "the current design fails"
-[ "$earlier_verdict" = "DELAYS FAIL" ] || fail "the earlier design was not caught"
-[ "$before_verdict" = "DELAYS FAIL" ] || fail "the design of fd71ae9 was not caught"
-grep -q '^reg_port_delays: core reset FAIL' "$work/earlier/sim.log" || fail "the earlier design's core reset hang was not caught"
-grep -q '^reg_port_delays: port reset FAIL' "$work/earlier/sim.log" || fail "the earlier design's stale read was not caught"
-grep -q '^reg_port_delays: ack edge reset FAIL' "$work/before/sim.log" || fail "the design of fd71ae9's acknowledge inside a port reset was not caught"
+# every sweep must have finished in every version
+for version in "${versions[@]}"; do
+  for sweep in 'core reset' 'port reset' 'ack edge reset' 'ack pin reset'; do
+    grep -q -E "^reg_port_delays: $sweep (PASS|FAIL)," "$work/$version/sim.log" \
+      || fail "$version: no result of the $sweep sweep"
+  done
+done
+
+# verdicts
+for version in "${versions[@]}"; do
+  verdict=$(grep -E '^DELAYS (PASS|FAIL)$' "$work/$version/sim.log" | tail -n 1)
+  say "$version: ${verdict:-no verdict}"
+  [ -n "$verdict" ] || fail "$version gave no verdict"
+  [ "$version" = current ] || [ "$verdict" = "DELAYS FAIL" ] || fail "the design of $version was not caught"
+done
+grep -q '^DELAYS PASS$' "$work/current/sim.log" || fail "the current design fails"
+grep -q '^reg_port_delays: core reset FAIL' "$work/a5813a9/sim.log" || fail "the core reset hang of a5813a9 was not caught"
+grep -q '^reg_port_delays: port reset FAIL' "$work/a5813a9/sim.log" || fail "the stale read of a5813a9 was not caught"
+grep -q '^reg_port_delays: ack edge reset FAIL' "$work/a5813a9/sim.log" || fail "the repeated write of a5813a9 was not caught"
+grep -q '^reg_port_delays: ack edge reset FAIL' "$work/fd71ae9/sim.log" \
+  || fail "the read acknowledged with zero inside a port reset of fd71ae9 was not caught"
+grep -q -E '^reg_port_delays: ack pin reset, reg_ack pin \+275\.5 ps: [1-9][0-9]* of ' "$work/49183fb/sim.log" \
+  || fail "the acknowledge of 49183fb lost behind a 275.5 ps pin delay was not caught"
 say "PASS"
