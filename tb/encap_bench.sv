@@ -40,6 +40,9 @@ package encap_bench;
   // it asserts.
   localparam int RESET_GRACE = 4;
   localparam int FETCH_REOPEN = 8;
+  // The register port may still show an acknowledge at this many clk_reg
+  // rising edges into its own reset.
+  localparam int REG_RESET_ACK_EDGES = 4;
 
   // initialization after a core reset or the memory test
   localparam int INIT_LIMIT = 300;
@@ -621,11 +624,29 @@ package encap_bench;
     longint request_cycle;
     int request_edge;
 
-    // Four-phase transfer, driven and sampled on the falling pins.clk_reg edge.
+    // clk_reg rising edges from the last request to its acknowledge
+    int ack_edges;
+
+    // Whether reg_ack was taken high at a clk_reg rising edge after the
+    // request. Taking it at the edge that raised it would mean that the
+    // sample raced the port.
+    function bit acknowledged(int raised_edge);
+      if (!pins.ack_seen || pins.reg_edges <= raised_edge) begin
+        return 1'b0;
+      end
+      if (pins.ack_rise_edge >= pins.reg_edges) begin
+        fail($sformatf("reg_ack taken at clk_reg edge %0d, the edge that raised it", pins.reg_edges));
+      end
+      return 1'b1;
+    endfunction
+
+    // Four-phase transfer, driven on the falling pins.clk_reg edge. reg_ack
+    // and reg_rdata are taken at the rising edge before it.
     // A read carries random write data, which the port must ignore.
     task reg_transfer(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data, input bit now = 1'b0);
       int rises;
       int waited;
+      int raised_edge;
       if (!now) begin
         @(negedge pins.clk_reg);
       end
@@ -635,23 +656,25 @@ package encap_bench;
       pins.reg_req = 1'b1;
       request_cycle = cycle;
       request_edge = pins.clk_edges;
+      raised_edge = pins.reg_edges;
       rises = pins.ack_rises;
       waited = 0;
       do begin
         @(negedge pins.clk_reg);
         waited++;
-      end while (!pins.reg_ack && waited < 1000);
-      if (!pins.reg_ack) begin
+      end while (!acknowledged(raised_edge) && waited < 1000);
+      if (!pins.ack_seen) begin
         fail($sformatf("no reg_ack for address 0x%04h", address));
       end
-      read_data = pins.reg_rdata;
+      ack_edges = pins.reg_edges - raised_edge;
+      read_data = pins.rdata_seen;
       pins.reg_req = 1'b0;
       waited = 0;
       do begin
         @(negedge pins.clk_reg);
         waited++;
-      end while (pins.reg_ack && waited < 1000);
-      if (pins.reg_ack) begin
+      end while (pins.ack_seen && waited < 1000);
+      if (pins.ack_seen) begin
         fail($sformatf("reg_ack stuck high for address 0x%04h", address));
       end
       if (pins.ack_rises - rises != 1) begin
@@ -877,11 +900,12 @@ package encap_bench;
       set_fetch_mode(SETTLING, 1_000_000);
     endtask
 
+    // A run may power on again after traffic, so the core reset goes through
+    // assert_core_reset, which takes the pipe ports out of the ready checks.
     task power_on();
       longint released;
-      pins.rst_n = 1'b0;
+      assert_core_reset();
       pins.rst_reg_n = 1'b0;
-      model.core_reset();
       wait_cycles(24);
       @(negedge pins.clk_reg);
       pins.rst_reg_n = 1'b1;
@@ -1915,6 +1939,8 @@ package encap_bench;
       bit [31:0] data;
       power_on();
       set_ctrl(32'h3);
+      read_reg(REG_VERSION, data);
+      note($sformatf("VERSION read acknowledged at clk_reg rising edge %0d after reg_req", ack_edges));
       add_template(128);
       add_template(33);
       for (int id = 0; id < 8; id++) begin
@@ -1926,29 +1952,18 @@ package encap_bench;
       drop_percent = 20;
       traffic(1'b1);
 
-      // in mid-transfer, at several offsets
+      // Cut a write at several offsets, then access in the first cycle
+      // after the reset. The reset is held past the last edge at which the
+      // port may acknowledge, so that the access can't take the cut write's
+      // acknowledge and reg_ack is watched low inside the reset.
       for (int step = 0; step < 8; step++) begin
-        @(negedge pins.clk_reg);
-        pins.reg_write = 1'b1;
-        pins.reg_addr = REG_ARG_ID;
-        pins.reg_wdata = 32'(100 + step);
-        pins.reg_req = 1'b1;
-        #(step * 2.0 + 0.7);
-        pins.ack_watch = 1'b0;
-        pins.rst_reg_n = 1'b0;
-        pins.reg_req = 1'b0;
-        wait_reg_cycles(2);
-        if (pins.reg_ack) begin
-          fail("reg_ack high during the register port reset");
-        end
-
-        // an access in the first cycle after the reset
-        pins.rst_reg_n = 1'b1;
-        pins.ack_watch = 1'b1;
+        bit complete;
+        cut_transfer(1'b1, REG_ARG_ID, 32'(100 + step), step * 2.0 + 0.7, 6, 1'b0, complete);
         reg_transfer(1'b0, REG_VERSION, 32'd0, data, 1'b1);
         if (data != VERSION_VALUE) begin
           fail($sformatf("VERSION read 0x%08h right after the register port reset", data));
         end
+        note($sformatf("ARG_ID write cut at %0.2f ns, %0s", step * 2.0 + 0.7, cut_outcome(complete, "not acknowledged")));
         write_reg(REG_ARG_ID, 32'(100 + step));
         expect_reg(REG_ARG_ID, 32'h3FF, 32'(100 + step), "ARG_ID repeated after the reset");
       end
@@ -2010,52 +2025,80 @@ package encap_bench;
       checkpoint_ready();
     endtask
 
+    // edge count when the last cut asserted rst_reg_n, and whether its
+    // transfer was acknowledged at an edge inside the reset
+    int cut_asserted_edge;
+    bit cut_acked_in_reset;
+
     // Raises a transfer on a falling clk_reg edge, asserts rst_reg_n at the
     // offset after it for the given number of clk_reg periods and returns
-    // after the release. The transfer is complete if the master saw reg_ack
-    // high at a rising edge, and otherwise the master must repeat it.
-    task cut_transfer(bit write, bit [15:0] address, bit [31:0] data, realtime offset, int periods, output bit complete);
-      bit ack_sampled;
-      bit caught;
+    // after the release, with reg_ack low. The transfer is complete if the
+    // master took reg_ack high at a rising edge after the request, in the
+    // reset or not, and otherwise the master must repeat it. reg_req falls
+    // with rst_reg_n, or with hold set stays high until the acknowledge,
+    // which the port then gives after the release at the latest.
+    task cut_transfer(bit write, bit [15:0] address, bit [31:0] data, realtime offset, int periods, bit hold,
+                      output bit complete);
+      int raised_edge;
+      int waited;
       complete = 1'b0;
-      caught = 1'b0;
+      cut_acked_in_reset = 1'b0;
+      cut_asserted_edge = -1;
       @(negedge pins.clk_reg);
       pins.reg_write = write;
       pins.reg_addr = address;
       pins.reg_wdata = write ? data : $urandom();
       pins.reg_req = 1'b1;
-      ack_sampled = pins.reg_ack;
+      raised_edge = pins.reg_edges;
       fork
         begin
           #(offset);
           pins.ack_watch = 1'b0;
           pins.rst_reg_n = 1'b0;
+          if (!hold) begin
+            pins.reg_req = 1'b0;
+          end
+          cut_asserted_edge = pins.reg_edges;
           #(periods * REG_PERIOD_NS);
           pins.rst_reg_n = 1'b1;
         end
       join_none
 
-      // Take reg_ack at the falling edge before each rising edge. It also
-      // falls with rst_reg_n, so it counts only if rst_reg_n is still high
-      // at that rising edge.
-      while (!caught) begin
-        @(posedge pins.clk_reg);
-        caught = !pins.rst_reg_n;
-        if (pins.reg_req && ack_sampled && !caught) begin
+      // Watch to the release and past the last edge at which the port may
+      // still acknowledge, because with a short reset that edge comes after
+      // the release.
+      waited = 0;
+      while (cut_asserted_edge < 0 || pins.reg_edges - cut_asserted_edge <= REG_RESET_ACK_EDGES || !pins.rst_reg_n
+             || (hold && !complete && waited < 1000)) begin
+        @(negedge pins.clk_reg);
+        waited++;
+        if (!complete && acknowledged(raised_edge)) begin
           complete = 1'b1;
-        end
-        if (!caught) begin
-          @(negedge pins.clk_reg);
-          ack_sampled = pins.reg_ack;
-          if (complete) begin
-            pins.reg_req = 1'b0;
-          end
+          cut_acked_in_reset = pins.reg_reset_edges > 0;
+          pins.reg_req = 1'b0;
         end
       end
-      pins.reg_req = 1'b0;
-      wait (pins.rst_reg_n);
+      if (hold && !complete) begin
+        fail($sformatf("no reg_ack for a request to 0x%04h held through a register port reset", address));
+        pins.reg_req = 1'b0;
+      end
+      waited = 0;
+      while (pins.ack_seen && waited < 1000) begin
+        @(negedge pins.clk_reg);
+        waited++;
+      end
+      if (pins.ack_seen) begin
+        fail($sformatf("reg_ack stuck high after a cut transfer to 0x%04h", address));
+      end
       pins.ack_watch = 1'b1;
     endtask
+
+    function string cut_outcome(bit complete, string otherwise);
+      if (!complete) begin
+        return otherwise;
+      end
+      return cut_acked_in_reset ? "acknowledged in the reset" : "acknowledged";
+    endfunction
 
     // offsets of the port reset after reg_req, away from clk_reg edges
     localparam int CUT_COMMITS = 24;
@@ -2086,17 +2129,21 @@ package encap_bench;
       return list.size() == 0 ? "" : {" (at", text, " ns)"};
     endfunction
 
+    // base of the last committed run
+    int last_base;
+
     // COMMIT of one slab cut by a port reset, and repeated unless complete.
     // The free map starts empty and nothing is freed, so first fit places
     // each run right after the last one that RESULT named, and a commit
-    // that ran twice shows as a gap of one slab.
-    task sweep_cut_commit();
-      int last_base;
+    // that ran twice shows as a gap of one slab. With hold set, reg_req
+    // stays high through a reset of six periods and is never repeated.
+    task sweep_cut_commit(bit hold);
+      string held;
+      held = hold ? " with reg_req held" : "";
       doubled_at.delete();
       refused_at.delete();
       wrong_at.delete();
       complete_at.delete();
-      last_base = -1;
       for (int step = 0; step < CUT_COMMITS; step++) begin
         realtime offset;
         int periods;
@@ -2108,7 +2155,7 @@ package encap_bench;
         bit complete;
         bit pipes_agree;
         offset = commit_offset(step);
-        periods = 1 + step % 2;
+        periods = hold ? 6 : 1 + step % 2;
 
         // wait for a quiet bus
         while (cycle - fetch_last_low[0] < 300 || cycle - resolve_last_low[0] < 300) begin
@@ -2119,7 +2166,7 @@ package encap_bench;
           lows[pipe] = fetch_lows[pipe];
         end
         expected = {1'b1, 20'd0, 11'(last_base + 1)};
-        cut_transfer(1'b1, REG_COMMAND, 32'(CMD_COMMIT), offset, periods, complete);
+        cut_transfer(1'b1, REG_COMMAND, 32'(CMD_COMMIT), offset, periods, hold, complete);
         if (!complete) begin
           write_reg(REG_COMMAND, 32'(CMD_COMMIT));
         end
@@ -2133,8 +2180,8 @@ package encap_bench;
           pipes_agree &= fetch_lows[pipe] - lows[pipe] == writes;
         end
         last_base = result[31] ? int'(result[10:0]) : last_base;
-        note($sformatf("COMMIT cut at %0.2f ns for %0d periods, %0s: %0d slab writes, RESULT 0x%08h, ERROR 0x%02h",
-                       offset, periods, complete ? "complete" : "repeated", writes, result, error_bits[4:0]));
+        note($sformatf("COMMIT cut at %0.2f ns for %0d periods%s, %0s: %0d slab writes, RESULT 0x%08h, ERROR 0x%02h",
+                       offset, periods, held, cut_outcome(complete, "repeated"), writes, result, error_bits[4:0]));
 
         // exactly one commit, right after the last run, and no error
         if (complete) begin
@@ -2157,8 +2204,8 @@ package encap_bench;
           write_reg(REG_ERROR, 32'h1F);
         end
       end
-      note($sformatf("cut COMMIT: %0d of %0d ran twice%s, %0d refused%s, %0d otherwise wrong%s, %0d complete before the reset",
-                     doubled_at.size(), CUT_COMMITS, offsets(doubled_at), refused_at.size(), offsets(refused_at), wrong_at.size(),
+      note($sformatf("cut COMMIT%s: %0d of %0d ran twice%s, %0d refused%s, %0d otherwise wrong%s, %0d acknowledged",
+                     held, doubled_at.size(), CUT_COMMITS, offsets(doubled_at), refused_at.size(), offsets(refused_at), wrong_at.size(),
                      offsets(wrong_at), complete_at.size()));
     endtask
 
@@ -2175,7 +2222,7 @@ package encap_bench;
         value = 32'(300 + step);
         after = step % 2 == 0 ? value : value + 32'd100;
         write_reg(REG_ARG_ID, 32'd7);
-        cut_transfer(1'b1, REG_ARG_ID, value, offset, 1 + step % 2, complete);
+        cut_transfer(1'b1, REG_ARG_ID, value, offset, 1 + step % 2, 1'b0, complete);
         if (!complete || after != value) begin
           write_reg(REG_ARG_ID, after);
         end
@@ -2226,7 +2273,7 @@ package encap_bench;
         wait_cycles(40);
         set_resolve_mode(SETTLING, 1_000_000);
         set_fetch_mode(SETTLING, 1_000_000);
-        cut_transfer(1'b1, REG_MBIST_CTRL, 32'h1, offset, 1 + step % 2, complete);
+        cut_transfer(1'b1, REG_MBIST_CTRL, 32'h1, offset, 1 + step % 2, 1'b0, complete);
         if (!complete) begin
           write_reg(REG_MBIST_CTRL, 32'h1);
         end
@@ -2238,7 +2285,7 @@ package encap_bench;
         read_reg(REG_ERROR, error_bits);
         once = status[2:0] == 3'b110 && later[2:0] == 3'b110 && took <= longest;
         note($sformatf("MBIST_CTRL.START cut at %0.2f ns, %0s: DONE after %0d cycles, MBIST_STATUS 0x%01h, ERROR 0x%02h",
-                       offset, complete ? "complete" : "repeated", took, later[2:0], error_bits[4:0]));
+                       offset, cut_outcome(complete, "repeated"), took, later[2:0], error_bits[4:0]));
         if (complete) begin
           complete_at.push_back(offset);
         end
@@ -2264,7 +2311,7 @@ package encap_bench;
         set_fetch_mode(OPEN, 16);
         set_resolve_mode(CLOSED, 0);
       end
-      note($sformatf("cut MBIST_CTRL.START: %0d of %0d set MBIST_REFUSED%s, %0d otherwise wrong%s, %0d complete before the reset",
+      note($sformatf("cut MBIST_CTRL.START: %0d of %0d set MBIST_REFUSED%s, %0d otherwise wrong%s, %0d acknowledged",
                      refused_at.size(), CUT_STARTS, offsets(refused_at), wrong_at.size(), offsets(wrong_at), complete_at.size()));
     endtask
 
@@ -2277,7 +2324,10 @@ package encap_bench;
       load_template(16);
       write_args(16, 1'b0, 0, 0);
       note("COMMIT cut by a register port reset");
-      sweep_cut_commit();
+      last_base = -1;
+      sweep_cut_commit(1'b0);
+      note("COMMIT held through a register port reset");
+      sweep_cut_commit(1'b1);
       note("ARG_ID cut by a register port reset");
       sweep_cut_argument();
       note("memory test start cut by a register port reset");
@@ -2513,8 +2563,16 @@ package encap_bench;
       pins.reg_wdata = '0;
       pins.ack_rises = 0;
       pins.stray_acks = 0;
-      pins.acks_in_reset = 0;
       pins.ack_watch = 1'b0;
+      pins.reg_edges = 0;
+      pins.ack_rise_edge = 0;
+      pins.ack_changes = 0;
+      pins.ack_changes_off_edge = 0;
+      pins.reg_resets = 0;
+      pins.reg_reset_edges = 0;
+      pins.reset_ack_edges_allowed = REG_RESET_ACK_EDGES;
+      pins.acks_late_in_reset = 0;
+      pins.ack_reset_edges_max = 0;
       id_span = 32;
       choice_percent = 0;
       any_id_percent = 5;
@@ -2631,8 +2689,13 @@ package encap_bench;
       if (pins.stray_acks != 0) begin
         fail($sformatf("reg_ack rose %0d times with no request", pins.stray_acks));
       end
-      if (pins.acks_in_reset != 0) begin
-        fail($sformatf("reg_ack high at %0d clk_reg rising edges while rst_reg_n was low", pins.acks_in_reset));
+      if (pins.ack_changes_off_edge != 0) begin
+        fail($sformatf("reg_ack changed %0d times away from a clk_reg rising edge, first at %0.3f ns",
+                       pins.ack_changes_off_edge, pins.ack_first_off_edge_ns));
+      end
+      if (pins.acks_late_in_reset != 0) begin
+        fail($sformatf("reg_ack high at %0d clk_reg rising edges more than %0d edges into a register port reset, first at %0.3f ns",
+                       pins.acks_late_in_reset, REG_RESET_ACK_EDGES, pins.ack_first_late_ns));
       end
       note($sformatf("%0d resolves (%0d misses), %0d fetches, %0d drops", total_resolves, total_misses, total_fetches, total_drops));
       if (reset_count > 0) begin
@@ -2641,6 +2704,9 @@ package encap_bench;
                        reset_phase_bins[4], reset_phase_bins[5], reset_phase_bins[6], reset_phase_bins[7]));
         note($sformatf("a port was ready at most %0d rising edges into a core reset, %0d allowed", reset_open_edges, RESET_GRACE));
       end
+      note($sformatf("%0d register port resets, reg_ack seen high at most %0d rising edges into one, %0d allowed", pins.reg_resets,
+                     pins.ack_reset_edges_max, REG_RESET_ACK_EDGES));
+      note($sformatf("reg_ack changed %0d times, %0d of them away from clk_reg rising edges", pins.ack_changes, pins.ack_changes_off_edge));
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
