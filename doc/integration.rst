@@ -146,8 +146,9 @@ after the assertion. A transfer is complete when the chip's register
 master sees ``reg_ack`` high at a ``clk_reg`` rising edge after raising
 ``reg_req``, whether ``rst_reg_n`` is high or low at that edge, so the
 master must keep sampling ``reg_ack`` for four edges after it asserts the
-reset. It must repeat any other transfer it had in progress, as the
-Register port reset section of the interface description gives.
+reset, and raise no request before the fifth. It must repeat any other
+transfer it had in progress, as the Register port reset section of the
+interface description gives.
 
 Keep ``clk`` running while ``rst_n`` is asserted and released, and
 ``clk_reg`` while ``rst_reg_n`` is, because each reset passes synchronizer

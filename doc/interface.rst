@@ -406,10 +406,12 @@ too, so the port and the master take the same value at every edge. A
 transfer is complete when the master sees ``reg_ack`` high at a
 ``clk_reg`` rising edge after raising ``reg_req`` for it, whether
 ``rst_reg_n`` is high or low at that edge, and ``reg_rdata`` then holds
-the read data. The master must therefore keep sampling ``reg_ack`` until
-the fifth rising edge after the assertion, from which ``reg_ack`` is low
-until the port takes requests again. At power-up, ``reg_ack`` is low from
-the fifth ``clk_reg`` rising edge after ``rst_reg_n`` is asserted.
+the read data. This holds after the release too, since a short reset can
+end before the port takes it. The master must therefore keep sampling
+``reg_ack`` until the fifth rising edge after the assertion, and raise no
+request before that edge. From it, ``reg_ack`` is low until the port
+takes requests again. At power-up, ``reg_ack`` is low from the fifth
+``clk_reg`` rising edge after ``rst_reg_n`` is asserted.
 
 The master must repeat any other transfer that was in progress as its
 first transfer after the release, with the same address, direction and
