@@ -37,6 +37,7 @@ delay_task() {
 pin_delays_ps=(
   0      # no delay to the pin
   275.5  # rst_reg_n to the reg_ack pin at the slow corner, make signoff 14
+  268.9  # clk_reg to the reg_ack pin at the slow corner, make signoff 15
 )
 pin_delays=$(IFS=,; echo "${pin_delays_ps[*]}")
 
