@@ -65,8 +65,8 @@ changes. Note the following before you use the views.
   optimistic, at FF setup 13.6 ps, both at the corner that decides
   neither check (runs/slice_views_3.rst). With the early and late slice
   models, slack through every slice pin on a register path agrees with
-  flat timing within 5.0 ps at SS and 5.3 ps at FF (``make
-  boundary_timing`` in make signoff 14, runs/make_signoff_14.rst).
+  flat timing within 5.1 ps at SS and 5.9 ps at FF (``make
+  boundary_timing`` in make signoff 15, runs/make_signoff_15.rst).
 * The top's models are written with the slice's late and early models of
   the same corner bound to the four slice instances, and its early model
   moves each clock-to-output arc by the earliest less the latest arrival
@@ -111,18 +111,18 @@ west margin and runs east in the north strip to one tap above each slice.
 The top's registers hang on a second tree, whose taps are balanced with
 pad buffers to come out within the slices' register arrivals. The
 figures below are flat timing of both levels on their extraction in func
-mode, in make signoff 14 (runs/make_signoff_14.rst), except the slice
+mode, in make signoff 15 (runs/make_signoff_15.rst), except the slice
 pins' arrival, which is the top's final stage on its own extraction with
 the slices' views, in the same build.
 
 ================================== ================ ================
 from the ``clk`` pin, ps           SS               FF
 ================================== ================ ================
-to each slice's clock pin          306.0 to 310.8   230.8 to 235.3
-to the slices' registers           486.8 to 525.6   347.6 to 380.7
-to the top's registers             476.1 to 531.1   343.1 to 387.5
-insertion delay, both levels       531.1            387.5
-skew, both levels                  55.0             44.4
+to each slice's clock pin          307.6 to 322.4   233.4 to 246.7
+to the slices' registers           488.3 to 537.3   350.1 to 392.1
+to the top's registers             479.6 to 541.6   348.8 to 397.5
+insertion delay, both levels       541.6            397.5
+skew, both levels                  62.0             48.7
 ================================== ================ ================
 
 ``clk_reg`` enters on the west edge beside the register port and clocks
@@ -207,10 +207,10 @@ rising edge, and changes it no earlier than the edge itself (both as the
 constraints place them, at the registers' mean clock arrival). Each level
 distributes ``scan_en`` through a tree of its own (specification, Scan),
 and inside a slice the pin has 70% of the period outside, so the top's
-tree may take a fifth of the period. In make signoff 14 flat timing meets
-this with +788.3 ps of setup at SS, to an SRAM write data input in
-``u_slice3``, and +189.3 ps of hold at FF, to a top register's ``SE`` pin:
-the routed design needs 1.71 ns between a change of ``scan_en`` and the
+tree may take a fifth of the period. In make signoff 15 flat timing meets
+this with +774.6 ps of setup at SS, to an SRAM write data input in
+``u_slice3``, and +192.0 ps of hold at FF, to a top register's ``SE`` pin:
+the routed design needs 1.73 ns between a change of ``scan_en`` and the
 next edge at SS. ``scan_out[7:0]`` are gated by ``test_mode``, which is
 constant through the test, so they follow only the chains.
 

@@ -107,6 +107,9 @@ make_signoff_13, flat       flat       +32.9     0          +5.4    --        --
 make_signoff_14, slice      sign-off   +56.6     0          +5.4    0         0     3,009
 make_signoff_14, top        sign-off   +36.4     0          +3.8    0         0     3,069
 make_signoff_14, flat       flat       +36.4     0          +3.8    --        --    --
+make_signoff_15, slice      sign-off   +56.6     0          +5.4    0         0     3,009
+make_signoff_15, top        sign-off   +32.4     0          +10.1   0         0     3,050
+make_signoff_15, flat       flat       +32.4     0          +5.4    --        --    --
 =========================== ========== ========= ========== ======= ========= ===== ============
 
 The slice's clock tree row is repaired slack with placement parasitics.
@@ -208,7 +211,11 @@ register on the chains; every mode passes, and each row gives the worst
 of all modes (shift: +772.9 ps at the top and +759.1 ps flat at SS),
 hold at FF. The make_signoff_13 rows are the build with the register port's
 reset repaired (reg_port_2), in the same form, and the make_signoff_14 rows
-the build of its final form, with both levels signed off.
+the build of its final form, with both levels signed off. The
+make_signoff_15 rows are the build with ``reg_ack`` driven by its register
+and the core reset stage behind the synchronizer wrapper (reg_port_3),
+with both levels signed off and the slice's databases those of
+make_signoff_14.
 
 slice_place_2 is the slice's place stage in the 105.30 um outline, first
 with the placement that diverged and last with ``-max_phi_coef 1.03``,
